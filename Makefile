@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-ci_parts := signoff-checks units docs laneclock fourstate flow early check-floorplan check-floorplan-faults
+ci_parts := signoff-checks units docs laneclock fourstate flow early check-floorplan check-floorplan-faults check-gray-faults
 
 export BUILD_DIR DIE_AREA
 orfs_work := $(abspath $(BUILD_DIR))/orfs
@@ -19,9 +19,9 @@ logs := $(BUILD_DIR)/logs
 rtl_files := $(foreach file,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^ *[+-]/d' $(RTL_FILE_LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(CURDIR)/$(file)))
 sdc_files := constraints/flow.sdc constraints/interface.sdc
 
-.PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts-trial route-global ci early $(addprefix ci-,$(ci_parts)) \
-        check-floorplan check-floorplan-faults check-clock-latency-faults floorplan-image clean FORCE \
-        gds lef lib netlist spef views
+.PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts route-global route eco final ci early $(addprefix ci-,$(ci_parts)) \
+        check-floorplan check-floorplan-faults check-clock-latency-faults check-gray-faults floorplan-image clean FORCE \
+        gds lef lib netlist spef views signoff
 
 all: place
 
@@ -76,10 +76,23 @@ $(eval $(call stamp,place,$(BUILD_DIR)/5_1_place_global.odb flow/setup.tcl flow/
 $(eval $(call stage,place,place.tcl,5_2_place.odb))
 $(eval $(call stamp,scan_stitch,$(BUILD_DIR)/5_2_place.odb flow/setup.tcl flow/scan_stitch.tcl $(sdc_files)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,5_3_scan.odb))
-$(eval $(call stamp,cts_trial,$(BUILD_DIR)/5_2_place.odb flow/setup.tcl flow/lane_fences.tcl flow/cts_trial.tcl $(sdc_files)))
-$(eval $(call stage,cts_trial,cts_trial.tcl,cts_trial.odb))
-$(eval $(call stamp,route_global,$(BUILD_DIR)/cts_trial.odb flow/setup.tcl flow/lane_fences.tcl flow/route_global.tcl flow/report_timing.tcl $(sdc_files)))
-$(eval $(call stage,route_global,route_global.tcl,route_global.odb))
+$(eval $(call stamp,cts,$(BUILD_DIR)/5_3_scan.odb flow/setup.tcl flow/lane_fences.tcl flow/cts.tcl $(sdc_files)))
+$(eval $(call stage,cts,cts.tcl,6_cts.odb))
+$(eval $(call stamp,route_global,$(BUILD_DIR)/6_cts.odb flow/setup.tcl flow/lane_fences.tcl flow/route_global.tcl flow/report_timing.tcl $(sdc_files)))
+$(eval $(call stage,route_global,route_global.tcl,7_route_global.odb))
+$(eval $(call stamp,route_detail,$(BUILD_DIR)/7_route_global.odb flow/setup.tcl flow/route_detail.tcl $(sdc_files)))
+$(eval $(call stage,route_detail,route_detail.tcl,8_route.odb))
+$(eval $(call stamp,eco,$(BUILD_DIR)/8_route.odb flow/setup.tcl flow/eco.tcl flow/report_timing.tcl $(sdc_files)))
+$(eval $(call stage,eco,eco.tcl,9_eco.odb))
+$(eval $(call stamp,final,$(BUILD_DIR)/9_eco.odb flow/setup.tcl flow/final.tcl $(sdc_files)))
+$(eval $(call stage,final,final.tcl,final.odb))
+$(eval $(call stamp,gds,$(BUILD_DIR)/final.odb scripts/stream_gds.sh))
+$(BUILD_DIR)/final.gds: $(stamps)/gds.sha256 | $(logs)
+	@echo "== gds"
+	@start=$$(date +%s); \
+	if ! scripts/stream_gds.sh > $(logs)/gds.log 2>&1; then \
+	  tail -40 $(logs)/gds.log; echo "gds failed, see $(logs)/gds.log"; rm -f $@; exit 1; fi; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(logs)/times.txt
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -93,23 +106,27 @@ scan-stitch: $(BUILD_DIR)/5_3_scan.odb
 	@cat $(BUILD_DIR)/reports/5_3_scan.chains.txt
 scan-shift: $(BUILD_DIR)/5_3_scan.odb
 	tests/scan/run.sh
-cts-trial: $(BUILD_DIR)/cts_trial.odb
+cts: $(BUILD_DIR)/6_cts.odb
 	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner STAGE_DB=cts_trial $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  CORNER=$$corner STAGE_DB=6_cts $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
 	    > $(logs)/clock_latency_$$corner.log 2>&1 || status=1; \
-	  echo "== $$corner corner"; cat $(BUILD_DIR)/reports/cts_trial.clocks_$$corner.txt || status=1; \
+	  echo "== $$corner corner"; cat $(BUILD_DIR)/reports/6_cts.clocks_$$corner.txt || status=1; \
 	done; \
-	STAGE_DB=cts_trial PROPAGATED=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/report.tcl > $(logs)/report_cts_trial.log 2>&1 || status=1; \
-	cat $(BUILD_DIR)/reports/cts_trial.summary.txt; \
+	STAGE_DB=6_cts PROPAGATED=1 $(OPENROAD) -no_init -threads $(THREADS) -exit flow/report.tcl > $(logs)/report_cts.log 2>&1 || status=1; \
+	cat $(BUILD_DIR)/reports/6_cts.summary.txt; \
 	exit $$status
-route-global: $(BUILD_DIR)/route_global.odb
+route-global: $(BUILD_DIR)/7_route_global.odb
 	@cat $(BUILD_DIR)/reports/route_global.summary.txt
+route: $(BUILD_DIR)/8_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # The committed faulty tree must be caught: clk_core has to fail on insertion and clk_lane2 on skew,
 # and the clocks left alone have to pass.
-check-clock-latency-faults: $(BUILD_DIR)/cts_trial.odb
-	@report=$(BUILD_DIR)/reports/cts_trial.clocks_slow_faults.txt; rm -f $$report; \
-	CORNER=slow STAGE_DB=cts_trial FAULTS=tests/cases/clock_latency_faults.tcl \
+check-clock-latency-faults: $(BUILD_DIR)/6_cts.odb
+	@report=$(BUILD_DIR)/reports/6_cts.clocks_slow_faults.txt; rm -f $$report; \
+	CORNER=slow STAGE_DB=6_cts FAULTS=tests/cases/clock_latency_faults.tcl \
 	  $(OPENROAD) -no_init -exit scripts/clock_latency.tcl > $(logs)/clock_latency_faults.log 2>&1; \
 	status=$$?; tail -3 $(logs)/clock_latency_faults.log; \
 	if [ $$status -eq 0 ]; then echo "clock latency check passed a faulty tree"; exit 1; fi; \
@@ -122,6 +139,24 @@ check-clock-latency-faults: $(BUILD_DIR)/cts_trial.odb
 	  grep -q "^$$clock .* pass$$" $$report || { echo "$$clock fails without a fault"; exit 1; }; \
 	done; \
 	echo "clock latency check caught both planted faults"
+
+# The committed faulty case must be caught: the report has to fail on each planted fault and pass
+# the buses left alone.
+GRAY_FAULT_DB ?= 5_1_place_global
+check-gray-faults: $(BUILD_DIR)/$(GRAY_FAULT_DB).odb
+	@report=$(BUILD_DIR)/reports/$(GRAY_FAULT_DB).gray_slow_faults.txt; rm -f $$report; \
+	CORNER=slow STAGE_DB=$(GRAY_FAULT_DB) FAULTS=tests/cases/gray_faults.tcl \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/gray_report.tcl > $(logs)/gray_faults.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "gray report passed a faulty design"; exit 1; fi; \
+	test -f $$report || { tail -20 $(logs)/gray_faults.log; echo "no report at $$report"; exit 1; }; \
+	cat $$report; \
+	for fault in "lane1_wr_gray .* FAIL spread" "lane2_rd_gray .* FAIL delay" "lane3_wr_gray .* FAIL bits" \
+	    "lane3_rd_gray .* FAIL unmeasured" "lane0_wr_gray .* pass" "lane0_rd_gray .* pass" \
+	    "lane1_rd_gray .* pass" "lane2_wr_gray .* pass"; do \
+	  grep -qE "^$$fault$$" $$report || { echo "expected '$$fault' in the report"; exit 1; }; \
+	done; \
+	echo "gray report caught every planted fault"
 
 # floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/5_1_place_global.odb $(BUILD_DIR)/3_scan.odb
@@ -155,6 +190,7 @@ ci-flow: place-global
 ci-early: early
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-faults: check-floorplan-faults
+ci-check-gray-faults: check-gray-faults
 
 early: $(BUILD_DIR)/5_1_place_global.odb
 	$(SIGNOFF) run signoff/tte.toml --early $(BUILD_DIR)/5_1_place_global.odb
@@ -173,9 +209,24 @@ ci: | $(logs)
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
 
 # hand-off views
-gds lef lib netlist spef views:
-	@echo "$@: not built yet; the flow ends at global routing" >&2
-	@exit 1
+# GDS, abstract LEF, a timing model for each corner, the netlist with and without supplies, the
+# extracted SPEF and the constraints of both modes, gathered under build/tte/views.
+view_dir := $(BUILD_DIR)/views
+lef: $(BUILD_DIR)/final.odb
+	CORNER=lef $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_lef.log 2>&1 || { tail -20 $(logs)/view_lef.log; exit 1; }
+lib: $(BUILD_DIR)/final.odb
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_$$corner.log 2>&1 || { tail -20 $(logs)/view_$$corner.log; exit 1; }; \
+	done
+netlist spef: $(BUILD_DIR)/final.odb
+	@mkdir -p $(view_dir)
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/final.spef $(view_dir)/
+views: gds lef lib netlist
+	@mkdir -p $(view_dir)
+	cp $(BUILD_DIR)/final.gds $(view_dir)/tte.gds
+	cat constraints/func.sdc constraints/interface.sdc > $(view_dir)/tte_func.sdc
+	cat constraints/shift.sdc constraints/interface.sdc > $(view_dir)/tte_shift.sdc
+	@ls -l $(view_dir)
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -211,3 +262,53 @@ ci-fourstate: fourstate
 ci-units:
 	$(MAKE) --no-print-directory -j5 units
 ci-docs: docs
+
+# sign-off
+# The command first, then the project's own scripts on the final database. A script that misses is
+# accepted only while signoff/pending lists it under its own key; the command's misses are judged
+# by the command itself against the same file.
+own_checks := fourstate scan-final gray-slow gray-fast gray-faults clocks-slow clocks-fast clock-faults utilization laneclock
+pending_file := signoff/pending
+
+.PHONY: signoff signoff-command views $(addprefix own-,$(own_checks))
+
+own-fourstate:
+	tests/fourstate/run.sh
+
+own-scan-final: $(BUILD_DIR)/final.odb
+	SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_BUILD=$(abspath $(BUILD_DIR))/../tests/scan_final tests/scan/run.sh
+
+own-gray-slow own-gray-fast: own-gray-%: $(BUILD_DIR)/final.odb
+	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) -no_init -threads 4 -exit scripts/gray_report.tcl
+
+own-clocks-slow own-clocks-fast: own-clocks-%: $(BUILD_DIR)/final.odb
+	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl
+
+own-utilization: $(BUILD_DIR)/5_1_place_global.odb $(BUILD_DIR)/3_scan.odb
+	PLACED_DB=$(BUILD_DIR)/5_1_place_global.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+own-gray-faults: check-gray-faults
+own-clock-faults: check-clock-latency-faults
+
+own-laneclock:
+	tests/laneclock/run.sh
+
+signoff-command: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run signoff/tte.toml
+
+signoff: $(BUILD_DIR)/final.gds | $(logs)
+	@failed=""; \
+	if $(MAKE) --no-print-directory signoff-command 2>&1 | tee $(logs)/signoff.log; then status=done; else status=FAIL; fi; \
+	verdict=$$(grep -E '^SIGNOFF ' $(logs)/signoff.log | tail -n 1); \
+	echo "signoff: command $${verdict:-no verdict}"; \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed command";; esac; \
+	for check in $(own_checks); do \
+	  if $(MAKE) --no-print-directory own-$$check > $(logs)/own_$$check.log 2>&1; then \
+	    echo "signoff: $$check pass"; \
+	  elif grep -qE "^$$check[[:space:]]" $(pending_file) 2> /dev/null; then \
+	    echo "signoff: $$check FAIL, pending"; tail -n 5 $(logs)/own_$$check.log; \
+	  else \
+	    echo "signoff: $$check FAIL, see $(logs)/own_$$check.log"; tail -n 5 $(logs)/own_$$check.log; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/lane_fences.tcl
-read_db $build_dir/cts_trial.odb
+read_db $build_dir/6_cts.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -43,7 +43,7 @@ global_connect
 
 estimate_parasitics -global_routing
 report_design_area
-write_db $build_dir/route_global.odb
+write_db $build_dir/7_route_global.odb
 
 set stage route_global
 source flow/report_timing.tcl

@@ -1,7 +1,8 @@
 # Insertion delay and skew of every clock at one corner, derates included, with only that corner's
 # Liberty loaded so that no other corner's delays leak into the arrivals.
-# CORNER (slow or fast) and STAGE_DB name the corner and the database under BUILD_DIR. FAULTS names
-# a file of planted faults for the check's own test.
+# CORNER (slow or fast) and STAGE_DB name the corner and the database under BUILD_DIR, SPEF a file of
+# extracted parasitics (placement estimates without it). FAULTS names a file of planted faults for the
+# check's own test.
 set corner $::env(CORNER)
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -28,7 +29,11 @@ if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
   source $::env(FAULTS)
   append report_name _faults
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # limits
 # Insertion delay and skew at the registers, in ns. The register clock has no limit of its own.

@@ -1,12 +1,14 @@
 #!/bin/bash
-# BUILD_DIR selects the stitched design and SCAN_BUILD the build folder of this test
+# BUILD_DIR selects the stitched design, SCAN_NETLIST a netlist of it (the stitched one unless given)
+# and SCAN_BUILD the build folder of this test
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 design=${BUILD_DIR:-build/tte}
 [[ $design = /* ]] || design=$root/$design
 build=${SCAN_BUILD:-$design/../tests/scan}
-netlist=$design/5_3_scan.v
+netlist=${SCAN_NETLIST:-$design/5_3_scan.v}
+[[ $netlist = /* ]] || netlist=$root/$netlist
 chains=$design/reports/5_3_scan.chains.txt
 order=$design/reports/5_3_scan.order.txt
 liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/lane_fences.tcl
-read_db $build_dir/5_2_place.odb
+read_db $build_dir/5_3_scan.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -297,5 +297,5 @@ join_fences
 detailed_placement
 estimate_parasitics -placement
 global_connect
-write_db $build_dir/cts_trial.odb
+write_db $build_dir/6_cts.odb
 report_clock_skew -setup -corner slow
