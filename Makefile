@@ -76,15 +76,15 @@ $(eval $(call stamp,place,$(BUILD_DIR)/5_1_place_global.odb flow/setup.tcl flow/
 $(eval $(call stage,place,place.tcl,5_2_place.odb))
 $(eval $(call stamp,scan_stitch,$(BUILD_DIR)/5_2_place.odb flow/setup.tcl flow/scan_stitch.tcl $(sdc_files)))
 $(eval $(call stage,scan_stitch,scan_stitch.tcl,5_3_scan.odb))
-$(eval $(call stamp,cts,$(BUILD_DIR)/5_3_scan.odb flow/setup.tcl flow/lane_fences.tcl flow/cts.tcl $(sdc_files)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/5_3_scan.odb flow/setup.tcl flow/lane_fences.tcl flow/corner_rc.tcl flow/cts.tcl $(sdc_files)))
 $(eval $(call stage,cts,cts.tcl,6_cts.odb))
-$(eval $(call stamp,route_global,$(BUILD_DIR)/6_cts.odb flow/setup.tcl flow/lane_fences.tcl flow/route_global.tcl flow/report_timing.tcl $(sdc_files)))
+$(eval $(call stamp,route_global,$(BUILD_DIR)/6_cts.odb flow/setup.tcl flow/lane_fences.tcl flow/corner_rc.tcl flow/route_global.tcl flow/report_timing.tcl $(sdc_files)))
 $(eval $(call stage,route_global,route_global.tcl,7_route_global.odb))
 $(eval $(call stamp,route_detail,$(BUILD_DIR)/7_route_global.odb flow/setup.tcl flow/route_detail.tcl $(sdc_files)))
 $(eval $(call stage,route_detail,route_detail.tcl,8_route.odb))
-$(eval $(call stamp,eco,$(BUILD_DIR)/8_route.odb flow/setup.tcl flow/eco.tcl flow/report_timing.tcl $(sdc_files)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl $(sdc_files)))
 $(eval $(call stage,eco,eco.tcl,9_eco.odb))
-$(eval $(call stamp,final,$(BUILD_DIR)/9_eco.odb flow/setup.tcl flow/final.tcl $(sdc_files)))
+$(eval $(call stamp,final,$(BUILD_DIR)/9_eco.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
 $(eval $(call stage,final,final.tcl,final.odb))
 $(eval $(call stamp,gds,$(BUILD_DIR)/final.odb scripts/stream_gds.sh))
 $(BUILD_DIR)/final.gds: $(stamps)/gds.sha256 | $(logs)
@@ -220,7 +220,7 @@ lib: $(BUILD_DIR)/final.odb
 	done
 netlist spef: $(BUILD_DIR)/final.odb
 	@mkdir -p $(view_dir)
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/final.spef $(view_dir)/
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(view_dir)/
 views: gds lef lib netlist
 	@mkdir -p $(view_dir)
 	cp $(BUILD_DIR)/final.gds $(view_dir)/tte.gds
@@ -279,10 +279,10 @@ own-scan-final: $(BUILD_DIR)/final.odb
 	SCAN_NETLIST=$(BUILD_DIR)/final.v SCAN_BUILD=$(abspath $(BUILD_DIR))/../tests/scan_final tests/scan/run.sh
 
 own-gray-slow own-gray-fast: own-gray-%: $(BUILD_DIR)/final.odb
-	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) -no_init -threads 4 -exit scripts/gray_report.tcl
+	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final_$*.spef $(OPENROAD) -no_init -threads 4 -exit scripts/gray_report.tcl
 
 own-clocks-slow own-clocks-fast: own-clocks-%: $(BUILD_DIR)/final.odb
-	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl
+	CORNER=$* STAGE_DB=final SPEF=$(BUILD_DIR)/final_$*.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl
 
 own-utilization: $(BUILD_DIR)/5_1_place_global.odb $(BUILD_DIR)/3_scan.odb
 	PLACED_DB=$(BUILD_DIR)/5_1_place_global.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/lane_fences.tcl
 read_db $build_dir/5_3_scan.odb
 read_constraints
-source $platform_dir/setRC.tcl
+source flow/corner_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -101,7 +101,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     [expr {round($y * $dbu - [$buffer_master getHeight] / 2.0)}]
   $buffer setPlacementStatus PLACED
   if {$stage < $stages} {
-    set output_net [odb::dbNet_create $block clk_core_trunk_$stage]
+    set output_net [odb::dbNet_create $block clk_core_trunk_net_$stage]
     $output_net setSigType CLOCK
     lappend trunk_nets $output_net
   } else {
@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {round($sum_x / [llength $group] - [$buffer_master getWidth] / 2.0)}] \
       [expr {round($sum_y / [llength $group] - [$buffer_master getHeight] / 2.0)}]
     $buffer setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output_net

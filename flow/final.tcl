@@ -5,7 +5,6 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # databases and netlists
-# The database and the DEF are written before extraction, which drops the router's patches.
 set physical_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
@@ -13,6 +12,13 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $physical_cells $build_dir/final_pg.v
 
 # parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+exec env STAGE_DB=final [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+
+# timing on the extracted wires
+read_spef -corner slow $build_dir/final_slow.spef
+read_spef -corner fast $build_dir/final_fast.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set stage final
+source flow/report_timing.tcl

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/lane_fences.tcl
 read_db $build_dir/6_cts.odb
 read_constraints
-source $platform_dir/setRC.tcl
+source flow/corner_rc.tcl
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

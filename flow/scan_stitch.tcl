@@ -310,7 +310,21 @@ dict for {chain order} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $port connect $previous
+
+  # Every other output leaves through a buffer of its own (buffer_ports), and the scan outputs get
+  # the same, placed at the pin, so that the chip sees one known driver and the last flop no port load.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  lassign [port_location "scan_out\[$chain\]"] pin_x pin_y
+  set core [$block getCoreArea]
+  set x [expr {min(max(round($pin_x * $dbu), [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(round($pin_y * $dbu), [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
 }
 
 set removed 0

@@ -30,7 +30,7 @@ if {$corner eq "lef"} {
 # otherwise count the clock port's driver into every arc.
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_$corner.spef
 read_sdc constraints/interface.sdc
 set_input_transition 0 [all_inputs]
 write_timing_model -library_name tte_$cell_view $view_dir/tte_$cell_view.lib
