@@ -39,7 +39,7 @@ define stage
 $(BUILD_DIR)/$(3): $(stamps)/$(1).sha256 | $(logs)
 	@echo "== $(1)"
 	@start=$$$$(date +%s); \
-	if ! $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2) > $(logs)/$(1).log 2>&1; then \
+	if ! $(4) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2) > $(logs)/$(1).log 2>&1; then \
 	  tail -40 $(logs)/$(1).log; echo "$(1) failed, see $(logs)/$(1).log"; rm -f $$@; exit 1; fi; \
 	test -f $$@ || { echo "$(1) wrote no $$@"; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(logs)/times.txt
@@ -82,9 +82,12 @@ $(eval $(call stamp,route_global,$(BUILD_DIR)/6_cts.odb flow/setup.tcl flow/lane
 $(eval $(call stage,route_global,route_global.tcl,7_route_global.odb))
 $(eval $(call stamp,route_detail,$(BUILD_DIR)/7_route_global.odb flow/setup.tcl flow/route_detail.tcl $(sdc_files)))
 $(eval $(call stage,route_detail,route_detail.tcl,8_route.odb))
-$(eval $(call stamp,eco,$(BUILD_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl $(sdc_files)))
-$(eval $(call stage,eco,eco.tcl,9_eco.odb))
-$(eval $(call stamp,final,$(BUILD_DIR)/9_eco.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
+eco_inputs := flow/setup.tcl flow/corner_rc.tcl flow/eco.tcl flow/extract.tcl $(sdc_files)
+$(eval $(call stamp,eco_1,$(BUILD_DIR)/8_route.odb $(eco_inputs)))
+$(eval $(call stage,eco_1,eco.tcl,9_eco_1.odb,ECO_ROUND=1))
+$(eval $(call stamp,eco_2,$(BUILD_DIR)/9_eco_1.odb $(eco_inputs)))
+$(eval $(call stage,eco_2,eco.tcl,9_eco_2.odb,ECO_ROUND=2))
+$(eval $(call stamp,final,$(BUILD_DIR)/9_eco_2.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
 $(eval $(call stage,final,final.tcl,final.odb))
 $(eval $(call stamp,gds,$(BUILD_DIR)/final.odb scripts/stream_gds.sh))
 $(BUILD_DIR)/final.gds: $(stamps)/gds.sha256 | $(logs)
@@ -118,7 +121,7 @@ cts: $(BUILD_DIR)/6_cts.odb
 route-global: $(BUILD_DIR)/7_route_global.odb
 	@cat $(BUILD_DIR)/reports/route_global.summary.txt
 route: $(BUILD_DIR)/8_route.odb
-eco: $(BUILD_DIR)/9_eco.odb
+eco: $(BUILD_DIR)/9_eco_2.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -215,7 +218,7 @@ view_dir := $(BUILD_DIR)/views
 lef: $(BUILD_DIR)/final.odb
 	CORNER=lef $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_lef.log 2>&1 || { tail -20 $(logs)/view_lef.log; exit 1; }
 lib: $(BUILD_DIR)/final.odb
-	@for corner in slow fast; do \
+	@for corner in slow fast shift; do \
 	  CORNER=$$corner $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_$$corner.log 2>&1 || { tail -20 $(logs)/view_$$corner.log; exit 1; }; \
 	done
 netlist spef: $(BUILD_DIR)/final.odb
@@ -224,8 +227,6 @@ netlist spef: $(BUILD_DIR)/final.odb
 views: gds lef lib netlist
 	@mkdir -p $(view_dir)
 	cp $(BUILD_DIR)/final.gds $(view_dir)/tte.gds
-	cat constraints/func.sdc constraints/interface.sdc > $(view_dir)/tte_func.sdc
-	cat constraints/shift.sdc constraints/interface.sdc > $(view_dir)/tte_shift.sdc
 	@ls -l $(view_dir)
 
 clean:
@@ -312,3 +313,7 @@ signoff: $(BUILD_DIR)/final.gds | $(logs)
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# picture of the routed layout for the README, made from the final GDS
+layout-image: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/tte_routed.png 900

@@ -65,25 +65,33 @@ The block has 16 scan chains, and each chain stays within one clock domain. Bit 
 Hand-off views
 ==============
 
-The Makefile is to build every view below from the routed database. Its view targets fail for now, because the flow ends at global routing, so none of these views exists yet.
+``make views`` builds every view below from the final database into ``build/tte/views``. The timing models are written in a session of their own for each corner, with only that corner's Liberty loaded, and from the functional constraints without the ports' driving cells, so that the chip top times its own drivers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 30 46
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``tte.gds``
      - full layout of the block, SRAM macros included
    * - LEF
+     - ``tte.lef``
      - outline, pins, TopMetal1 supply pins and obstructions, for chip placement and routing
    * - Liberty
+     - ``tte_slow_1p08V_125C.lib``, ``tte_fast_1p32V_m40C.lib``
      - timing model of the block in ``func`` at the slow and fast corners, with port timing from the routed design
    * - netlist
-     - gate-level Verilog of the routed design, chains included
+     - ``final.v``, ``final_pg.v``
+     - gate-level Verilog of the routed design with the chains, without and with supply connections
    * - scan netlist
+     - ``5_3_scan.v`` in ``build/tte``, with ``reports/5_3_scan.order.txt``
      - gate-level Verilog after stitching, with the order of every chain for pattern generation
    * - SPEF
-     - extracted parasitics of the routed design
+     - ``final_slow.spef``, ``final_fast.spef``
+     - parasitics extracted from the routed design with the kit's rules, the capacitance scaled by 1.12 and 0.88
    * - SDC
+     - ``tte_func.sdc``, ``tte_shift.sdc``
      - constraints of the block for ``func`` and for ``shift``

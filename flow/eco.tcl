@@ -1,5 +1,11 @@
 source flow/setup.tcl
-read_db $build_dir/8_route.odb
+# ECO_ROUND counts the rounds on the routed database: round 1 starts from detailed routing and each
+# later round from the one before, since new nets are repaired on estimates and a round can leave
+# misses that only the next extraction shows.
+set round $::env(ECO_ROUND)
+set source_db [expr {$round == 1 ? "8_route" : "9_eco_[expr {$round - 1}]"}]
+set target_db 9_eco_$round
+read_db $build_dir/$source_db.odb
 read_constraints
 source flow/corner_rc.tcl
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -11,9 +17,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # parasitics of the routed wires
-exec env STAGE_DB=8_route [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/8_route_slow.spef
-read_spef -corner fast $build_dir/8_route_fast.spef
+exec env STAGE_DB=$source_db [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $build_dir/${source_db}_slow.spef
+read_spef -corner fast $build_dir/${source_db}_fast.spef
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
@@ -36,20 +42,88 @@ proc net_pins {} {
   return $pins
 }
 
+# port and macro pin buffers
+# Every port must meet a buffer of its own, and the stitching left a few scan inputs straight on
+# their first flop. An SRAM output may drive 64 fF, which is about 300 um of wire at the slow
+# corner, so an output whose loads lie more than 150 um away gets a buffer at its pin. Both are
+# inserted here on the routed database and added to the round's changes.
+proc buffer_loads {net name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block $master $name]
+  set x [expr {min(max(round($x - [$master getWidth] / 2.0), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y - [$master getHeight] / 2.0), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(antenna|buf_|dlygate)} $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [[lindex [$port getBPins] 0] getBBox]
+  lappend pin_buffers [list $net eco${round}_port_buffer_[llength $pin_buffers] [$box xCenter] [$box yCenter] [$port getName]]
+}
+set reach [expr {150 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] ok x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far > $reach} {
+      lappend pin_buffers [list $net eco${round}_pin_buffer_[llength $pin_buffers] $pin_x $pin_y "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+foreach entry $pin_buffers {
+  puts "buffer for [lindex $entry 4]"
+}
+puts "[llength $pin_buffers] port and macro pin buffers to insert"
+
 set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
 puts "routed: $electrical slew and capacitance violations"
 
 # Every round of detailed routing also reroutes wires that nothing touched, so the round runs only
 # when the routed wires miss.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-  write_db $build_dir/9_eco.odb
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $pin_buffers]} {
+  write_db $build_dir/$target_db.odb
   exit
 }
 report_check_types -max_slew -max_capacitance -violators
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+foreach entry $pin_buffers {
+  buffer_loads {*}[lrange $entry 0 3]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -max_passes 5
 repair_timing -hold -hold_margin 0.05
@@ -66,19 +140,28 @@ foreach name [dict keys $after] {
 }
 puts "$touched nets changed by the repair are routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/9_eco.drc.rpt \
+
+# The router also rips up wires near the repairs, and in the first routed pass it rebuilt part of the
+# core clock trunk under its non-default rule with a gap that it did not report. The trunk keeps the
+# wide wires it has, and any part routed again takes the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+detailed_route -output_drc $report_dir/$target_db.drc.rpt \
   -or_seed 42 -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $report_dir/9_eco.drc.rpt -or_seed 42 -verbose 1
+  detailed_route -output_drc $report_dir/$target_db.drc.rpt -or_seed 42 -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $report_dir/9_eco.antenna.rpt
+check_antennas -report_file $report_dir/$target_db.antenna.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
   error "the design has unrouted nets after the repair"
 }
-write_db $build_dir/9_eco.odb
+write_db $build_dir/$target_db.odb
