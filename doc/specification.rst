@@ -452,7 +452,24 @@ Utilization is the standard-cell area after scan replacement and before placemen
 
 The core margin is 10.08 um (21 sites) at the west and east edges and 11.34 um (3 rows) at the south and north edges. The floorplan script solves for the 3:2 die whose core less keep-out gives 53% and rounds it up to whole rows and sites. With the planning figures that is a die of 2,029.92 x 1,353.24 um and a core of 2,009.76 x 1,330.56 um (2,674,100 um2). The keep-out takes 189.92 x 188.66 um of the core, which leaves 2,638,300 um2 and a utilization of 52.8%.
 
-The measured area gives a larger die. Run ci1, at ``FFE_TAPS`` = 3 with 999,647 um2 of cells after scan replacement, gives a die of 2,234.40 x 1,489.32 um at 53.0%. Run r1, at four taps, gave 2,268.48 x 1,512.00 um. The figures below use the die of run ci1.
+The measured area gives a larger die. The RTL at freeze, with ``FFE_TAPS`` = 3, synthesizes to 922,769 um2 of cells, scan replacement adds 105,438 um2, and the macros take 701,578 um2. The floorplan script then gives the outline below (runs route1 and route2), which is the one to be fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - die
+     - (0, 0) to (2,256.96, 1,504.44) um, 3,395,461 um2
+   * - core
+     - (10.08, 11.34) to (2,246.88, 1,493.10) um, 3,314,401 um2
+   * - keep-out
+     - (0, 0) to (200, 200) um, every layer
+   * - utilization after scan replacement, core less keep-out
+     - 53.0% by construction, 52.8% as placed
+
+Run ci1, on an earlier RTL with 999,647 um2 after scan replacement, gave 2,234.40 x 1,489.32 um, and run r1, at four taps, 2,268.48 x 1,512.00 um. The figures below were derived on the die of run ci1, which is 1% smaller each way.
 
 Macro rows
 ----------

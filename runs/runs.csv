@@ -12,3 +12,4 @@ r6,2026-12-20,de37180 working tree,route_global,-0.170,-0.885,4.381,0,4.375,0,0.
 r7_cts,2026-12-20,de37180 working tree,cts_trial,0.054,0,4.404,0,4.426,0,4.421,0,4.436,0,8.536,0,0.100,not routed,not run,1198240,57
 r7,2026-12-20,de37180 working tree,route_global,-0.069,-0.261,4.381,0,4.375,0,4.378,0,4.402,0,8.428,0,0.105,0,not run,1199980,57
 route1,2026-12-20,31c642b,final (signoff1),-0.490,-3.298,4.417,0,4.435,0,4.278,0,4.257,0,8.546,0,0.047,0,2,1204731,57.5
+route2,2026-12-20,ca1f074,final (signoff2),-0.412,-5.235,4.307,0,3.863,0,4.221,0,4.424,0,8.431,0,0.050,0,0,1207293,57.6

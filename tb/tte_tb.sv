@@ -396,6 +396,37 @@ module tte_tb;
     end
   endtask
 
+  // Every lane model has the same channel, so the taps that one lane trained must agree with the
+  // other lanes' to within the LMS dither. The limits are in the record units (1.0 = 4096).
+  task automatic check_lane_taps(input int slot);
+    logic [31:0] word;
+    int taps [4][3];
+    int limits [3] = '{768, 768, 256};
+    string names [3] = '{"c0", "c1", "h1"};
+    int others;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(ADDR_SNAPSHOT + 12'(32 * slot + 8 * lane), word);
+      taps[lane][0] = int'($signed(word[31:16]));
+      read_register(ADDR_SNAPSHOT + 12'(32 * slot + 8 * lane + 1), word);
+      taps[lane][1] = int'($signed(word[15:0]));
+      read_register(ADDR_SNAPSHOT + 12'(32 * slot + 8 * lane + 3), word);
+      taps[lane][2] = int'($signed(word[15:0]));
+    end
+    for (int tap = 0; tap < 3; tap++)
+      for (int lane = 0; lane < 4; lane++) begin
+        others = 0;
+        for (int other = 0; other < 4; other++)
+          if (other != lane)
+            others += taps[other][tap];
+        check(3 * taps[lane][tap] - others <= 3 * limits[tap] && others - 3 * taps[lane][tap] <= 3 * limits[tap],
+              $sformatf("snapshot slot %0d: lane %0d %s is %0d, the other lanes %0d %0d %0d", slot, lane, names[tap],
+                        taps[lane][tap], taps[(lane + 1) % 4][tap], taps[(lane + 2) % 4][tap],
+                        taps[(lane + 3) % 4][tap]));
+      end
+    note($sformatf("snapshot slot %0d c1 by lane: %0d %0d %0d %0d", slot, taps[0][1], taps[1][1], taps[2][1],
+                   taps[3][1]));
+  endtask
+
   // training helpers
   task automatic ensure_data();
     logic [31:0] control;
@@ -549,6 +580,8 @@ module tte_tb;
     check_training_messages(first_message, 2);
     expect_data_status(0);
     check_aligned_starts();
+    for (int slot = 0; slot < 4; slot++)
+      check_lane_taps(slot);
     read_register(ADDR_DESKEW, deskew_after);
     if (deskew_seen)
       check(deskew_after == deskew, $sformatf("DESKEW changed from %08h to %08h after the verify capture", deskew,
@@ -597,6 +630,10 @@ module tte_tb;
     u_far_end.inject(u_far_end.INJECT_DROP, MSG_TAPS);
     u_far_end.inject(u_far_end.INJECT_WRONG_TYPE, MSG_TAPS);
     u_far_end.inject(u_far_end.INJECT_LATE, MSG_TAPS);
+    u_far_end.inject(u_far_end.INJECT_DELAY, MSG_TAPS, u_far_end.response_delay);
+
+    // the first copy's ACK lands while the resend is on the port, so the resend's own ACK is dropped
+    u_far_end.inject(u_far_end.INJECT_DELAY, MSG_TAPS, 600 + 10);
     u_far_end.inject(u_far_end.INJECT_DOUBLE, MSG_DATA_REQ);
     if (value[0])
       restart_link();
@@ -1543,6 +1580,154 @@ module tte_tb;
     end
   endtask
 
+  // line skew beyond the deskew range: the first correlation finds every lane and fails the attempt
+  task automatic test_far_skew();
+    logic [31:0] status;
+    logic [31:0] starts01;
+    logic [31:0] starts23;
+    logic [31:0] deskew;
+    int starts [4];
+    int offset;
+    int expected;
+    int state;
+    bit deskew_seen;
+    real deadline;
+    configure_link();
+    enable_link();
+    deadline = now_ns() + attempt_us * 1000.0;
+    deskew_seen = 0;
+    status = '0;
+    while (now_ns() < deadline && status[23:16] == 8'd0 && !deskew_seen) begin
+      read_state(state, status);
+      if (state == STATE_DESKEW || state == STATE_VERIFY)
+        deskew_seen = 1;
+    end
+    check(status[23:16] == 8'd1, $sformatf("STATUS %08h, expected one training failure for a skew beyond the range",
+                                             status));
+    check(!deskew_seen, "deskew applied to a lane beyond the deskew range");
+    check(u_far_end.count_messages(MSG_TAPS, -1) == 0 && u_far_end.count_messages(MSG_DATA_REQ, -1) == 0,
+          "TAPS or DATA_REQ sent with a lane beyond the deskew range");
+    deadline = now_ns() + 5000.0;
+    while (now_ns() < deadline && u_far_end.count_messages(MSG_TRAIN_REQ, 0) < 2)
+      @(posedge clk_core);
+    check(u_far_end.count_messages(MSG_TRAIN_REQ, 0) >= 2, "no new attempt after the failed correlation");
+
+    // every lane was found, so the failure is the range
+    read_register(ADDR_FRAME_START01, starts01);
+    read_register(ADDR_FRAME_START23, starts23);
+    read_register(ADDR_DESKEW, deskew);
+    starts = '{int'(starts01[8:0]), int'(starts01[24:16]), int'(starts23[8:0]), int'(starts23[24:16])};
+    for (int lane = 1; lane < 4; lane++) begin
+      offset = wrap_offset(starts[lane] - starts[0], frame_period);
+      expected = int'($floor(lane_skew[lane] + 0.5)) - int'($floor(lane_skew[0] + 0.5));
+      check(offset >= expected - 2 && offset <= expected + 2,
+            $sformatf("lane %0d frame start offset %0d, line skew gives %0d", lane, offset, expected));
+    end
+    check(deskew == 32'h0, $sformatf("DESKEW %08h after the failed correlation", deskew));
+    note($sformatf("skew beyond the range: frame starts %0d %0d %0d %0d, STATUS %08h", starts[0], starts[1], starts[2],
+                   starts[3], status));
+    write_register(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // cubic weights {a, b, c, d} of the interpolator at u = phase mod 256
+  function automatic void interpolator_weights(int u, output int weights [4]);
+    longint position;
+    position = longint'(u);
+    weights[0] = int'((2 * position * (256 - position) * (512 - position) + 393216) / 786432);
+    weights[2] = int'((2 * (position + 256) * position * (512 - position) + 131072) / 262144);
+    weights[3] = int'((2 * (position + 256) * position * (256 - position) + 393216) / 786432);
+    weights[1] = 256 + weights[0] + weights[3] - weights[2];
+  endfunction
+
+  // interpolated sample in quarter codes from the raw samples and the phase of window word index
+  function automatic int interpolated(int raw [$], int phase [$], int index);
+    int weights [4];
+    int first;
+    int sum;
+    interpolator_weights(phase[index] & 255, weights);
+    first = (phase[index] < 0) ? index - 2 : index - 1;
+    sum = -weights[0] * raw[first] + weights[1] * raw[first + 1] + weights[2] * raw[first + 2]
+          - weights[3] * raw[first + 3];
+    return (sum + 32) >>> 6;
+  endfunction
+
+  // With both LMS steps at zero the taps stay where the clear at the start of BLIND put them: c0 from
+  // FFE_INIT, c-1 from FFE_INIT, c1 and every DFE tap at zero. Each captured value is then fixed by the
+  // window's own raw samples and phases, which checks the FFE and the slicer arithmetic bit for bit.
+  task automatic test_frozen_equalizer();
+    localparam int WORDS = 160;
+    localparam logic [31:0] FROZEN_INIT = 32'hFC00_4925;
+    logic [31:0] data;
+    logic [31:0] status;
+    int raw [$];
+    int phase [$];
+    int value [$];
+    int decision [$];
+    int state;
+    int failures;
+    int main_high;
+    int pre_high;
+    int expected;
+    int product_sum;
+    int wrong;
+    real deadline;
+    write_register(ADDR_LMS_STEP, 32'h0000_00FF);
+    write_register(ADDR_FFE_INIT, FROZEN_INIT);
+    write_register(ADDR_FRAME_PERIOD, 32'(frame_period));
+    write_register(ADDR_BLIND_LEN, 32'd64);
+    write_register(ADDR_TRAIN_LEN, 32'd64);
+    read_state(state, status);
+    failures = int'(status[23:16]);
+    enable_link();
+
+    // stop at the correlation, which leaves the first capture in the windows
+    deadline = now_ns() + attempt_us * 1000.0;
+    while (now_ns() < deadline && state != STATE_CORRELATE && int'(status[23:16]) == failures)
+      read_state(state, status);
+    write_register(ADDR_CONTROL, 32'h0);
+    check(state == STATE_CORRELATE || int'(status[23:16]) != failures,
+          $sformatf("STATUS %08h, no capture with the taps frozen", status));
+    main_high = int'($signed(FROZEN_INIT[15:4]));
+    pre_high = int'($signed(FROZEN_INIT[31:20]));
+
+    for (int lane = 0; lane < 4; lane++) begin
+      raw.delete();
+      phase.delete();
+      value.delete();
+      decision.delete();
+      for (int index = 0; index < WORDS + 3; index++) begin
+        read_register(ADDR_WINDOW + 12'(512 * lane + index), data);
+        raw.push_back(int'($signed(data[31:24])));
+        value.push_back(int'($signed(data[23:12])));
+        decision.push_back(int'(data[11:8]));
+        phase.push_back(int'($signed(data[7:0])));
+      end
+      wrong = 0;
+      for (int index = 2; index < WORDS; index++) begin
+        product_sum = main_high * interpolated(raw, phase, index) + pre_high * interpolated(raw, phase, index + 1);
+        expected = ((product_sum >>> 7) + 4) >>> 3;
+        if (expected > 2047)
+          expected = 2047;
+        if (expected < -2048)
+          expected = -2048;
+        if (value[index] != expected) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("window %0d word %0d: value %0d, raw samples and phase %0d give %0d", lane, index,
+                           value[index], phase[index], expected));
+        end
+        check(decision[index] == ((value[index] >>> 5) + 8 < 0 ? 0 : (value[index] >>> 5) + 8 > 15 ? 15 :
+                                  (value[index] >>> 5) + 8),
+              $sformatf("window %0d word %0d: decision %0d for value %0d", lane, index, decision[index], value[index]));
+      end
+      check(wrong == 0, $sformatf("window %0d: %0d of %0d values differ from the frozen taps", lane, wrong, WORDS - 2));
+    end
+    write_register(ADDR_LMS_STEP, 32'h0000_00CC);
+    write_register(ADDR_FFE_INIT, 32'h0000_4925);
+    write_register(ADDR_BLIND_LEN, 32'(blind_length));
+    write_register(ADDR_TRAIN_LEN, 32'(train_length));
+  endtask
+
   // message memory against the messages seen on the back channel
   task automatic check_message_memory(int first);
     logic [31:0] data;
@@ -1590,6 +1775,8 @@ module tte_tb;
       "sequence_wrap": test_sequence_wrap();
       "data_request": test_data_request();
       "lane_reset_training": test_lane_reset_training();
+      "far_skew": test_far_skew();
+      "frozen_equalizer": test_frozen_equalizer();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -102,8 +102,11 @@ module tte_tb_afe #(
   // rotator code changes, taken at the clk_core edge
   always @(posedge clk_core) begin
     core_edge_fs = now_fs();
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       check(afe_rot == 0, $sformatf("afe_rot%0d is %0d with rst_core_n low", LANE, afe_rot));
+      // a code that is already 0 when the reset comes gives no change event
+      last_code = afe_rot;
+    end
   end
 
   // an event wait, not always @(afe_rot), which a simulator may treat as combinational

@@ -44,9 +44,14 @@ def main():
             continue
         ports = list(pins(body))
         outputs = [(pin, function) for pin, direction, function in ports if direction == "output"]
+        inputs = [pin for pin, direction, _ in ports if direction == "input"]
+        # antenna diodes have an input alone
+        if not outputs and inputs:
+            lines.append("module %s (%s);" % (name, ", ".join("input wire " + pin for pin in inputs)))
+            lines.append("endmodule")
+            continue
         if not outputs or any(function is None for _, function in outputs):
             continue
-        inputs = [pin for pin, direction, _ in ports if direction == "input"]
         declarations = ["input wire " + pin for pin in inputs] + ["output wire " + pin for pin, _ in outputs]
         lines.append("module %s (%s);" % (name, ", ".join(declarations)))
         for pin, function in outputs:
