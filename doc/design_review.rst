@@ -54,7 +54,7 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
      - The clock budget assumed 2.4 mm of routing, but ``bc_`` registers in the northeast corner were 3.1 mm from the southwest pin. That costs about 0.35 ns more at the slow corner and leaves about 0.1 ns of the 2.7 ns budget.
      - medium
      - The ``bc_`` pins and the tap transfer moved to a channel at the centre of the north edge. The core clock runs on a buffered trunk to the centre of its sinks. The latest registers turned out to lie south of the centre behind clock gates, so no blockage was placed in the northeast corner. Each clock gate is moved to the centre of its sinks before the tree is built.
-     - ``scripts/clock_latency.tcl`` at both corners on the trial tree (run r3: 2.531 ns and 0.331 ns of skew at the slow corner, run r7 after setup and hold repair: 2.503 ns and 0.333 ns; run r2 had missed with 2.861 ns). Not yet measured on a routed tree.
+     - ``scripts/clock_latency.tcl`` at both corners on the trial tree (run r3: 2.531 ns and 0.331 ns of skew at the slow corner, run r7 after setup and hold repair: 2.503 ns and 0.333 ns; run r2 had missed with 2.861 ns). On the routed tree of run route3, with extracted wires: 2.597 ns and 0.522 ns of skew at the slow corner.
    * - S1
      - With P = 33, a lane 17 symbols late wraps to -16 and is withheld 16 strobes, which puts it 33 symbols late. The second capture still matches because the frame repeats every 33 symbols, and every ``dec_valid`` word mixes symbols sent 33 apart.
      - high
@@ -84,4 +84,4 @@ Every bench run, unit bench, simulation and model run named in the table was run
 Open items
 ----------
 
-R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and has still to be measured on a routed tree. For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed tree of run route3 (2.597 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle derived from the measured cell area, 2,234.40 x 1,489.32 um in run ci1. It is fixed at RTL freeze, and the final outline is the one in the delivered LEF.
+Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle derived from the measured cell area, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um (runs route1 to route3). It is fixed at RTL freeze, and the outline in the delivered LEF is the one that counts.
 
 Placement in the chip
 =====================
@@ -34,14 +34,14 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``. The array supply of every SRAM is joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 vertical straps, and the chip connects them from its TopMetal2 grid with vias along each strap. The block has nothing on TopMetal2, so the chip grid can run over the whole block.
 
-The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. The block's drop has not yet been analysed on a routed database.
+The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. On the routed database the static drop is 1.8 mV (0.15%) on the worse rail at the workload's 84.0 mW (run signoff4).
 
 Clocks
 ======
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its target is given in the specification's targets. On the latest trial tree (run r3) the core clock reaches its registers in 2.531 ns at the slow corner, and every lane clock in 1.32 ns or less.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its target is given in the specification's targets. On the routed tree (run route3, extracted, with derates) the core clock reaches its registers in at most 2.597 ns with 0.522 ns of skew at the slow corner and in at most 1.160 ns at the fast corner, and every lane clock in at most 0.952 ns with at most 0.040 ns of skew. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
 
 Port budgets
 ============

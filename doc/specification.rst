@@ -604,7 +604,7 @@ Power grid
 
 The core grid has three layers. The Metal1 rails of the cell rows carry the cells. Metal5 horizontal straps, 1.6 um wide, lie centred over rails of their own net, VDD over the rail one row up and VSS over the rail six rows up, and the pair repeats every ten rows (37.8 um). TopMetal1 vertical straps, 2.2 um wide at a 75.6 um pitch, are the block's supply pins, so that the chip joins them from TopMetal2. A rail under a Metal5 strap is joined to it by via stacks of at most four columns, repeated under every TopMetal1 strap that crosses the pair. An unlimited connection would draw one via array along the whole rail and block Metal2 to Metal4 there. The other rails reach TopMetal1 through stacks of their own. Each SRAM has its supply pins on Metal4, and a macro grid of Metal5 straps, 2.0 um wide at a 20.16 um pitch, crosses them and joins the TopMetal1 straps. Nothing of the block is on TopMetal2, and the keep-out has no grid.
 
-Signals route on Metal1 to Metal5. Static IR drop is held to the target with the supply applied at the TopMetal1 pins, which is the block's share of the chip's budget. No cell is more than 37.8 um of rail from a stack, and at an estimated 100 mW the drop along a rail and its stack is below 1 mV, against 36 mV for 3% of 1.2 V. The power figure is an estimate, and static IR drop has not yet been analysed on a routed database.
+Signals route on Metal1 to Metal5. Static IR drop is held to the target with the supply applied at the TopMetal1 pins, which is the block's share of the chip's budget. No cell is more than 37.8 um of rail from a stack, and at an estimated 100 mW the drop along a rail and its stack is below 1 mV, against 36 mV for 3% of 1.2 V. On the routed database sign-off measures 84.0 mW on the workload run and a static drop of 1.8 mV (0.15%) on the worse rail (run signoff4). The memories' power rests on their typical Liberty views and is an estimate.
 
 Scan
 ====

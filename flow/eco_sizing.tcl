@@ -1,5 +1,11 @@
 source flow/setup.tcl
-read_db $build_dir/9_eco_2.odb
+
+# SIZING_ROUND 1 starts from the last ECO round and round 2 from round 1, because the rerouted nets
+# of a round can leave a pin just over its limit.
+set round $::env(SIZING_ROUND)
+set source_db [expr {$round == 1 ? "9_eco_2" : "9_eco_sizing_[expr {$round - 1}]"}]
+set target_db 9_eco_sizing_$round
+read_db $build_dir/$source_db.odb
 read_constraints
 source flow/corner_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,15 +15,18 @@ set_propagated_clock [all_clocks]
 read_constraints
 set_propagated_clock [all_clocks]
 
-exec env STAGE_DB=9_eco_2 [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/9_eco_2_slow.spef
-read_spef -corner fast $build_dir/9_eco_2_fast.spef
+exec env STAGE_DB=$source_db [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $build_dir/${source_db}_slow.spef
+read_spef -corner fast $build_dir/${source_db}_fast.spef
 
 # drivers of the slew misses
 # Once the SPEF replaces the estimates, repair_design sizes on wire load models (EST-0027) and
 # leaves the routed slew misses alone. The driver of each net that still misses is sized up by
 # whole drive strengths, at most twice, which keeps its footprint close and the reroute local, or
 # gets a buffer where no larger size exists.
+# Cell pins are held 10% under Liberty's 2.507 ns, so that the rerouted nets keep some room. The
+# SRAM inputs keep their own limit of 0.595 ns, which is tighter still.
+set_max_transition 2.25 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -55,7 +64,7 @@ proc buffer_output {inst} {
       set net [$iterm getNet]
     }
   }
-  set name [$inst getName]_slew_buffer
+  set name [$inst getName]_slew_buffer_$::round
   set buffer [odb::dbInst_create $block $master $name]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
@@ -113,18 +122,18 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $report_dir/9_eco_sizing.drc.rpt -or_seed 42 -verbose 1
+detailed_route -output_drc $report_dir/$target_db.drc.rpt -or_seed 42 -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $report_dir/9_eco_sizing.drc.rpt -or_seed 42 -verbose 1
+  detailed_route -output_drc $report_dir/$target_db.drc.rpt -or_seed 42 -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $report_dir/9_eco_sizing.antenna.rpt
+check_antennas -report_file $report_dir/$target_db.antenna.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
   error "the design has unrouted nets after the sizing"
 }
-write_db $build_dir/9_eco_sizing.odb
+write_db $build_dir/$target_db.odb
