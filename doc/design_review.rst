@@ -79,7 +79,9 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench, simulation and model run named in the table was run on the RTL of commit fa42d48 and passes. Later changes to the lane RTL have not been through them. The bench was built with Verilator and the kit's SRAM models, and the workload run measures 399.995 MSym/s on the east port. The flow's checks come from runs ci1 and r2, on the RTL of those runs. The sign-off command's own bench, netlist and routed checks have not been run on this RTL.
+Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which is the RTL to be frozen. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI (commit 046bf8c). The sign-off run signoff5 passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check on the routed database of run route3. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
+
+Two mutants of sign-off's all-modules draw survive, and neither changes what the ports show. Inverting bit 3 of the sequencer's ``latest`` (survivor 12) alters the value only in cycles in which nothing reads it, and holding lane 1's ``capture_done`` high (survivor 26) never lets the sequencer leave the capture earlier, because all four windows start on the same pop and fill at the same rate. A port-level bench cannot catch either, so they stand as weaknesses of the bench.
 
 Open items
 ----------

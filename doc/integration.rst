@@ -41,7 +41,7 @@ Clocks
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its target is given in the specification's targets. On the routed tree (run route3, extracted, with derates) the core clock reaches its registers in at most 2.597 ns with 0.522 ns of skew at the slow corner and in at most 1.160 ns at the fast corner, and every lane clock in at most 0.952 ns with at most 0.040 ns of skew. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its target is given in the specification's targets. On the routed tree (run route3, extracted, with derates) the core clock reaches its registers in at most 2.597 ns with 0.522 ns of skew at the slow corner and in at most 1.159 ns at the fast corner, and every lane clock in at most 0.952 ns with at most 0.040 ns of skew. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
 
 Port budgets
 ============

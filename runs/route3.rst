@@ -2,9 +2,10 @@ Run route3: two ECO rounds and driver sizing
 ============================================
 
 Run route3 continued from the detailed routing of run route2 (``8_route.odb``, unchanged) with the
-ECO stages of commits 2aba383 and 5088c46: two ECO rounds, each on its own extraction, then a
-sizing stage for the slew misses. ``signoff run signoff/tte.toml`` judged the result twice, as
-signoff3 after the second round and as signoff4 after the sizing stage.
+ECO stages of commits 2aba383, 5088c46 and 046bf8c: two ECO rounds, each on its own extraction,
+then the sizing stage for the slew misses. ``signoff run signoff/tte.toml`` judged it three times,
+as signoff3 after the second ECO round, signoff4 after a first, single sizing pass and signoff5
+after the two sizing rounds of commit 046bf8c.
 
 ECO rounds
 ----------
@@ -43,6 +44,14 @@ larger size, puts a buffer after it::
     6 drivers sized up or buffered
     46 nets routed again
 
+With this single sizing pass, run signoff4 passed 28 checks and failed electrical on one pin,
+``u_tap_transfer.u_sram.u_macro/A_DIN[16]``, at 0.620 ns against the SRAM input's limit of
+0.595 ns, a net that the pass had rerouted. The stage therefore runs twice, each round on its own
+extraction, and holds cell pins at 2.25 ns, 10% under Liberty's limit. The first round sized up or
+buffered eight drivers and routed 67 nets again (819 s), the second sized up one inverter and routed
+two nets (420 s). The final database has setup +0.190 ns and hold +0.053 ns on the flow's own
+extraction.
+
 The gatesim fault was in the testbench. Every run on the final netlist failed from the first
 random start with::
 
@@ -61,10 +70,38 @@ script                                     result
 =========================================  =================================================
 clock insertion and skew, slow             core 2.597 ns / 0.522 ns; lanes at most 0.952 /
                                            0.040 ns
-clock insertion and skew, fast             core 1.160 ns / 0.239 ns; lanes at most 0.419 /
+clock insertion and skew, fast             core 1.159 ns / 0.239 ns; lanes at most 0.419 /
                                            0.025 ns
 Gray report, slow                          launch to capture at most 0.497 ns, spread at
                                            most 0.424 ns (lane 1 read pointer)
 Gray report, fast                          at most 0.207 ns and 0.185 ns
 scan shift on the final netlist            all 16 chains, broken copies rejected
 =========================================  =================================================
+
+Sign-off
+--------
+
+Run signoff5, on the final database of commit 046bf8c, gave::
+
+    SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.190 ns in ``func`` and +0.257 ns in ``shift`` at the slow corner, hold +0.053 ns at
+the fast corner, 84.0 mW on the workload run, a static drop of 0.15% (1.8 mV), 4,204,131 um of
+signal wire and 518,126 vias. The DRC check ran the kit's main, front-end and well rules and left
+out the extra rules, as the configuration sets for a design of this size. The record check does not
+apply to a run that writes ``runs/signoff.csv``.
+
+The worst path of each mode and corner in signoff5 (slack in ns; the fast-corner setup and the
+slow-corner hold are listed for completeness)::
+
+    func  slow setup  +0.190  g_lane[1].u_lane.u_dfe.error_value[7] -> _241320_ (clock gate enable)
+    func  fast hold   +0.053  g_lane[2].u_lane.u_ffe.s4_raw[5] -> g_lane[2].u_window.wr_data_q[6] (scan path)
+    func  fast setup  +2.598  bc_tx_ready -> u_tap_transfer.word[1]
+    func  slow hold   +0.164  g_lane[3].u_lane.u_dfe.first_table[88] -> u_reg_bridge.response_data[29]
+    shift slow setup  +0.257  rst_core_n -> u_tap_transfer.taps[56] (6.0 ns bound on the reset)
+    shift fast hold   +0.053  g_lane[2].u_lane.u_ffe.s4_raw[5] -> g_lane[2].u_window.wr_data_q[6]
+    shift fast setup  +3.875  rst_core_n -> u_tap_transfer.taps[56]
+    shift slow hold   +0.165  g_lane[3].u_lane.u_dfe.first_table[88] -> u_reg_bridge.response_data[29]
+
+The tightest setup path is still a clock-gate enable inside a lane's LMS gate, whose clock pin is
+reached before the registers behind it, so the enable loses part of the cycle.

@@ -13,3 +13,6 @@ r7_cts,2026-12-20,de37180 working tree,cts_trial,0.054,0,4.404,0,4.426,0,4.421,0
 r7,2026-12-20,de37180 working tree,route_global,-0.069,-0.261,4.381,0,4.375,0,4.378,0,4.402,0,8.428,0,0.105,0,not run,1199980,57
 route1,2026-12-20,31c642b,final (signoff1),-0.490,-3.298,4.417,0,4.435,0,4.278,0,4.257,0,8.546,0,0.047,0,2,1204731,57.5
 route2,2026-12-20,ca1f074,final (signoff2),-0.412,-5.235,4.307,0,3.863,0,4.221,0,4.424,0,8.431,0,0.050,0,0,1207293,57.6
+route3_eco,2026-12-20,2aba383,final (signoff3),0.195,0,4.307,0,3.863,0,3.651,0,4.424,0,8.444,0,0.052,0,0,1207815,57.6
+route3_sizing,2026-12-20,5088c46,final (signoff4),0.196,0,4.307,0,3.863,0,3.651,0,4.424,0,8.444,0,0.053,0,0,1207881,57.6
+route3,2026-12-20,046bf8c,final (signoff5),0.190,0,4.307,0,3.863,0,3.651,0,4.424,0,8.444,0,0.053,0,0,1207917,57.6
