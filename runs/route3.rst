@@ -105,3 +105,7 @@ slow-corner hold are listed for completeness)::
 
 The tightest setup path is still a clock-gate enable inside a lane's LMS gate, whose clock pin is
 reached before the registers behind it, so the enable loses part of the cycle.
+
+A second run on the same database without writing the record (signoff6) compared its figures with
+``runs/signoff.csv`` and gave ``SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``.

@@ -6,7 +6,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-The block is routed and streamed to GDS, and the full sign-off run in both modes, signoff5, gives **SIGNOFF PASS** on the database that `make` built with the scripts of commit `046bf8c` (29 checks pass, and frozen, rebuilt, levels, faults and record do not apply). The project's own scripts pass on the same database. The database was built stage by stage across the commits of runs route2 and route3, and the content stamps show it equal to what commit `046bf8c` builds, but one `make signoff` from a clean checkout has not yet been run in one piece, so the block is not yet signed off by that definition. The DRC run leaves out the kit's extra rules, as the release bars do above 10,000 cells. They ran once, on run route1, and reported only the two Metal5 area markers at that run's trunk gap. The RTL has not changed since the trial netlist (commit `d2226bd`), and it is ready to be frozen with the outline below. Figures name the run that made them, and the runs are recorded in `runs/` (table `runs/runs.csv`, a record per run).
+The block is routed and streamed to GDS, and the full sign-off run in both modes, signoff5, gives **SIGNOFF PASS** on the database that `make` built with the scripts of commit `046bf8c` (29 checks pass, and frozen, rebuilt, levels, faults and record do not apply), and a second run on the same database, signoff6, also passes the record check against `runs/signoff.csv` (30 checks). The project's own scripts pass on the same database. The database was built stage by stage across the commits of runs route2 and route3, and the content stamps show it equal to what commit `046bf8c` builds, but one `make signoff` from a clean checkout has not yet been run in one piece, so the block is not yet signed off by that definition. The DRC run leaves out the kit's extra rules, as the release bars do above 10,000 cells. They ran once, on run route1, and reported only the two Metal5 area markers at that run's trunk gap. The RTL has not changed since the trial netlist (commit `d2226bd`), and it is ready to be frozen with the outline below. Figures name the run that made them, and the runs are recorded in `runs/` (table `runs/runs.csv`, a record per run).
 
 | target | limit | measured | run |
 |---|---|---|---|
