@@ -176,7 +176,7 @@ check-floorplan-faults: $(BUILD_DIR)/5_1_place_global.odb $(BUILD_DIR)/3_scan.od
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(logs)/check_floorplan_faults.log 2>&1; \
 	status=$$?; cat $(logs)/check_floorplan_faults.log; \
 	if [ $$status -eq 0 ]; then echo "floorplan check passed a faulty design"; exit 1; fi; \
-	for rule in keepout pins macros layers utilization scan; do \
+	for rule in outline keepout pins macros layers utilization scan; do \
 	  grep -q "^FAIL $$rule:" $(logs)/check_floorplan_faults.log || { echo "fault in $$rule not reported"; exit 1; }; \
 	done; \
 	echo "floorplan check caught every planted fault"

@@ -40,28 +40,35 @@ set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
+# The outline that the utilization target derives from this netlist, reported beside the frozen one.
+set needed [expr {($cell_area + $scan_growth + $macro_area) / ($target_utilization / 100.0)}]
+set keepout_in_core [expr {($keepout_size - $margin_x) * ($keepout_size - $margin_y)}]
+set a $die_aspect
+set b [expr {-2.0 * ($die_aspect * $margin_y + $margin_x)}]
+set c [expr {4.0 * $margin_x * $margin_y - $keepout_in_core - $needed}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set rows [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
+set derived_height [expr {$rows * $row_height + 2.0 * $margin_y}]
+set columns [expr {int(ceil(($die_aspect * $derived_height - 2.0 * $margin_x) / $site_width))}]
+set derived_width [expr {$columns * $site_width + 2.0 * $margin_x}]
+# DIE_AREA (x0 y0 width height, um) overrides the frozen outline for experiments only.
 if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
   lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+  set core_x0 $margin_x
+  set core_y0 $margin_y
+  set core_x1 [expr {$die_width - $margin_x}]
+  set core_y1 [expr {$die_height - $margin_y}]
 } else {
-  set needed [expr {($cell_area + $scan_growth + $macro_area) / ($target_utilization / 100.0)}]
-  set keepout_in_core [expr {($keepout_size - $margin_x) * ($keepout_size - $margin_y)}]
-  set a $die_aspect
-  set b [expr {-2.0 * ($die_aspect * $margin_y + $margin_x)}]
-  set c [expr {4.0 * $margin_x * $margin_y - $keepout_in_core - $needed}]
-  set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-  set rows [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
-  set die_height [expr {$rows * $row_height + 2.0 * $margin_y}]
-  set columns [expr {int(ceil(($die_aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
-  set die_width [expr {$columns * $site_width + 2.0 * $margin_x}]
+  lassign $frozen_die die_x0 die_y0 die_x1 die_y1
+  set die_width [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  lassign $frozen_core core_x0 core_y0 core_x1 core_y1
 }
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$die_width - $margin_x}]
-set core_y1 [expr {$die_height - $margin_y}]
 set outline [open $report_dir/outline.txt w]
 puts $outline [format "cells_um2 %.0f\nscan_growth_um2 %.0f\nmacros_um2 %.0f\ntarget_utilization_pct %.1f" \
   $cell_area $scan_growth $macro_area $target_utilization]
 puts $outline [format "die_um %.2f %.2f" $die_width $die_height]
+puts $outline [format "derived_die_um %.2f %.2f" $derived_width $derived_height]
 close $outline
 puts [format "outline: %.2f x %.2f um for %.0f um2 of cells, %.0f of scan growth and %.0f of macros" \
   $die_width $die_height $cell_area $scan_growth $macro_area]

@@ -19,6 +19,13 @@ set target_utilization 53.0
 set die_aspect 1.5
 set keepout_size 200.0
 
+# frozen outline
+# Fixed at RTL freeze from 53% utilization of the area after scan replacement (922,769 um2 of cells,
+# 105,438 um2 of scan growth and 701,578 um2 of macros on the core less the keep-out), so that a later
+# change of cell area cannot move it. The die in um, then the core inside its margins.
+set frozen_die {0 0 2256.96 1504.44}
+set frozen_core {10.08 11.34 2246.88 1493.10}
+
 # macro roles
 # One line per role: the master and a pattern of the instance path that identifies the macro.
 set macro_roles {

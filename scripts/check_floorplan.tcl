@@ -47,6 +47,18 @@ if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
 }
 
 set die [$block getDieArea]
+
+# outline: die and core boxes equal the frozen outline to the database unit
+proc box_um {rect} {
+  return [format "%.3f %.3f %.3f %.3f" [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+}
+proc frozen_um {box} {
+  return [format "%.3f %.3f %.3f %.3f" {*}$box]
+}
+foreach {name rect box} [list die $die $frozen_die core [$block getCoreArea] $frozen_core] {
+  result outline [expr {[box_um $rect] eq [frozen_um $box]}] \
+    "$name box ([box_um $rect]) um, frozen ([frozen_um $box]) um"
+}
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set keepout [odb::new_Rect 0 0 [expr {round($keepout_um * $dbu)}] [expr {round($keepout_um * $dbu)}]]

@@ -87,3 +87,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_msym_per_s"
 min = 399.8
+
+# outline fixed at RTL freeze: die (0, 0) to (2256.96, 1504.44) um, from 53% utilization after scan replacement
+[[goal]]
+figure = "die_area_um2"
+min = 3395000
+max = 3396000

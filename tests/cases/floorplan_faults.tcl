@@ -7,6 +7,10 @@ for {set index 0} {$index < 4000} {incr index} {
   odb::dbInst_create $scan_block $extra_master fault_extra_flop_$index
 }
 
+# outline: the die grown by one site to the east
+set die_box [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die_box xMin] [$die_box yMin] [expr {[$die_box xMax] + round(0.48 * $dbu)}] [$die_box yMax]]
+
 # keep-out: one cell moved into the corner
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
