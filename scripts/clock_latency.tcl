@@ -51,7 +51,7 @@ set limits {
 set failures 0
 set core_mean {}
 set report [open $report_dir/$report_name.txt w]
-puts $report [format "%-10s %6s %10s %8s %8s %8s %10s %s" clock sinks insertion skew earliest mean limit result]
+puts $report [format "%-10s %6s %10s %8s %8s %8s %10s %17s %s" clock sinks insertion skew earliest mean limit margin result]
 dict for {clock limit} $limits {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -60,7 +60,7 @@ dict for {clock limit} $limits {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   if {![llength $arrivals]} {
-    puts $report [format "%-10s %6d %10s %8s %8s %8s %10s %s" $clock 0 - - - - - FAIL]
+    puts $report [format "%-10s %6d %10s %8s %8s %8s %10s %17s %s" $clock 0 - - - - - - FAIL]
     incr failures
     continue
   }
@@ -71,8 +71,10 @@ dict for {clock limit} $limits {
     set core_mean $mean
   }
   set result -
+  set margin -
   if {[llength $limit]} {
     lassign $limit insertion_limit skew_limit
+    set margin [format "%.3f/%.3f" [expr {$insertion_limit - $high}] [expr {$skew_limit - ($high - $low)}]]
     set result [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
     if {$result eq "FAIL"} {
       incr failures
@@ -81,8 +83,8 @@ dict for {clock limit} $limits {
   } else {
     set limit -
   }
-  puts $report [format "%-10s %6d %10.3f %8.3f %8.3f %8.3f %10s %s" $clock [llength $arrivals] $high \
-    [expr {$high - $low}] $low $mean $limit $result]
+  puts $report [format "%-10s %6d %10.3f %8.3f %8.3f %8.3f %10s %17s %s" $clock [llength $arrivals] $high \
+    [expr {$high - $low}] $low $mean $limit $margin $result]
 }
 
 # macro clock pins

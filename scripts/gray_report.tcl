@@ -85,8 +85,8 @@ set spread_limit 1.0
 set delay_limit 6.0
 set buses {}
 foreach lane {0 1 2 3} {
-  dict set buses lane${lane}_wr_gray [list $lane {u_capture\.wr_gray} {u_ebuf\.u_wr_sync\.sync_stage1}]
-  dict set buses lane${lane}_rd_gray [list $lane {u_ebuf\.rd_gray} {u_capture\.u_rd_sync\.sync_stage1}]
+  dict set buses lane${lane}_wr_gray [list $lane {u_capture\.wr_gray} {u_ebuf\.u_wr_sync\.sync_stage1} clk_lane$lane clk_core]
+  dict set buses lane${lane}_rd_gray [list $lane {u_ebuf\.rd_gray} {u_capture\.u_rd_sync\.sync_stage1} clk_core clk_lane$lane]
 }
 
 # Escaped and plain brackets both match, so the names survive a netlist round trip.
@@ -107,9 +107,9 @@ set report [open $report_file w]
 puts $report "Gray pointer buses of $::env(STAGE_DB) at the $corner corner, $parasitics, clocks $clock_mode"
 puts $report "limits: launch to capture delay $delay_limit ns, spread $spread_limit ns"
 puts $report ""
-puts $report [format "%-14s %4s %10s %10s %8s  %s" bus bits delay_min delay_max spread result]
+puts $report [format "%-14s %4s %-9s %-9s %10s %10s %8s %12s %13s  %s" bus bits launch capture delay_min delay_max spread delay_margin spread_margin result]
 dict for {bus setting} $buses {
-  lassign $setting lane launch_register capture_register
+  lassign $setting lane launch_register capture_register launch_clock capture_clock
   set bits {}
   set delays {}
   set late {}
@@ -172,7 +172,7 @@ dict for {bus setting} $buses {
     lappend failed unmeasured
   }
   if {[llength $failed]} {
-    puts $report [format "%-14s %4d %10s %10s %8s  FAIL %s" $bus [llength $bits] - - - [join $failed ,]]
+    puts $report [format "%-14s %4d %-9s %-9s %10s %10s %8s %12s %13s  FAIL %s" $bus [llength $bits] $launch_clock $capture_clock - - - - - [join $failed ,]]
     lappend failures $bus
     continue
   }
@@ -189,7 +189,8 @@ dict for {bus setting} $buses {
   if {[llength $failed]} {
     lappend failures $bus
   }
-  puts $report [format "%-14s %4d %10.3f %10.3f %8.3f  %s" $bus 6 $delay_min $delay_max $spread $result]
+  puts $report [format "%-14s %4d %-9s %-9s %10.3f %10.3f %8.3f %12.3f %13.3f  %s" $bus 6 $launch_clock $capture_clock \
+    $delay_min $delay_max $spread [expr {$delay_limit - $delay_max}] [expr {$spread_limit - $spread}] $result]
 }
 close $report
 puts [exec cat $report_file]

@@ -7,9 +7,9 @@ for {set index 0} {$index < 4000} {incr index} {
   odb::dbInst_create $scan_block $extra_master fault_extra_flop_$index
 }
 
-# outline: the die grown by one site to the east
-set die_box [$block getDieArea]
-$block setDieArea [odb::new_Rect [$die_box xMin] [$die_box yMin] [expr {[$die_box xMax] + round(0.48 * $dbu)}] [$die_box yMax]]
+# outline: the core one row narrower at the north, the die left alone so that the pin rules stay clean
+set core_box [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core_box xMin] [$core_box yMin] [$core_box xMax] [expr {[$core_box yMax] - round(3.78 * $dbu)}]]
 
 # keep-out: one cell moved into the corner
 foreach inst [$block getInsts] {
