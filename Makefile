@@ -21,7 +21,7 @@ sdc_files := constraints/flow.sdc constraints/interface.sdc
 
 .PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts route-global route eco final ci early $(addprefix ci-,$(ci_parts)) \
         check-floorplan check-floorplan-faults check-clock-latency-faults check-gray-faults floorplan-image clean FORCE \
-        gds lef lib netlist spef views signoff
+        gds lef lib netlist spef views signoff drc-full
 
 all: place
 
@@ -322,3 +322,11 @@ signoff: $(BUILD_DIR)/final.gds | $(logs)
 # picture of the routed layout for the README, made from the final GDS
 layout-image: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/tte_routed.png 900
+
+# the kit's extra DRC rules, which the sign-off configuration leaves out above 10,000 cells, run
+# once on the final GDS from a copy of that configuration with them switched on
+drc-full: $(BUILD_DIR)/final.gds
+	@mkdir -p $(BUILD_DIR)/drc_full
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/tte.toml > $(BUILD_DIR)/tte_full_drc.toml
+	@grep -q '^extra_rules = true$$' $(BUILD_DIR)/tte_full_drc.toml || { echo "extra rules not switched on"; exit 1; }
+	$(SIGNOFF) run $(BUILD_DIR)/tte_full_drc.toml --only drc --out $(BUILD_DIR)/drc_full/run
