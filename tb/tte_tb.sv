@@ -998,6 +998,97 @@ module tte_tb;
     check_aligned_starts();
   endtask
 
+  // withhold counts of the next attempt against its frame starts
+  task automatic check_next_deskew(input string when);
+    logic [31:0] starts01;
+    logic [31:0] starts23;
+    logic [31:0] deskew;
+    int late_start;
+    bit reached;
+    wait_state(STATE_DESKEW, attempt_us, reached);
+    check(reached, $sformatf("DESKEW state not reached after %s", when));
+    if (!reached)
+      return;
+    read_register(ADDR_FRAME_START01, starts01);
+    read_register(ADDR_FRAME_START23, starts23);
+    read_register(ADDR_DESKEW, deskew);
+    check_deskew(starts01, starts23, deskew, late_start);
+  endtask
+
+  // lane 1 reset in the middle of the first and then of the verify capture, which leaves its window
+  // short of the others; the return is no training failure and opens with a PAM-2 request
+  task automatic test_capture_lane_reset();
+    logic [31:0] status;
+    int session;
+    int first;
+    bit reached;
+    for (int capture = 0; capture < 2; capture++) begin
+      ensure_data();
+      session = u_east.session;
+      restart_link();
+      if (capture == 1) begin
+        wait_state(STATE_DESKEW, attempt_us, reached);
+        check(reached, "DESKEW state not reached before the verify capture");
+        if (!reached)
+          return;
+      end
+      wait_state(STATE_CAPTURE, attempt_us, reached);
+      check(reached, $sformatf("CAPTURE state not reached for capture %0d", capture));
+      if (!reached)
+        return;
+      wait_cycles(200);
+      first = u_far_end.message_log.size();
+      rst_lane_n[1] = 1'b0;
+      wait_cycles(16);
+      read_register(ADDR_STATUS, status);
+      check(status[3:0] == STATE_REQ_PAM2 && status[9] && status[23:16] == 8'd0 && !status[24],
+            $sformatf("STATUS %08h with lane 1 in reset since capture %0d", status, capture));
+      expect_register(ADDR_DESKEW, '1, 32'h0, "DESKEW after the return from a capture");
+      #1000.0;
+      rst_lane_n[1] = 1'b1;
+
+      check_next_deskew($sformatf("the lane reset in capture %0d", capture));
+      wait_data(session, attempt_us, reached);
+      if (!reached)
+        return;
+      check(u_far_end.message_log.size() > first && u_far_end.message_log[first].kind == MSG_TRAIN_REQ &&
+            u_far_end.message_log[first].argument == 0,
+            $sformatf("the return from capture %0d did not open with a TRAIN_REQ for PAM-2", capture));
+      check_training_messages(first, 2);
+      expect_data_status(0);
+      check_aligned_starts();
+    end
+  endtask
+
+  // restart while the correlator runs
+  task automatic test_correlate_restart();
+    logic [31:0] status;
+    int session;
+    int first;
+    bit reached;
+    ensure_data();
+    session = u_east.session;
+    restart_link();
+    wait_state(STATE_CORRELATE, attempt_us, reached);
+    check(reached, "CORRELATE state not reached");
+    if (!reached)
+      return;
+    first = u_far_end.message_log.size();
+    restart_link();
+    read_register(ADDR_STATUS, status);
+    check((status[3:0] == STATE_REQ_PAM2 || status[3:0] == STATE_BLIND) && status[23:16] == 8'd0,
+          $sformatf("STATUS %08h after a restart in CORRELATE", status));
+    expect_register(ADDR_DESKEW, '1, 32'h0, "DESKEW after a restart in CORRELATE");
+
+    check_next_deskew("the restart in CORRELATE");
+    wait_data(session, attempt_us, reached);
+    if (!reached)
+      return;
+    check_training_messages(first, 2);
+    expect_data_status(0);
+    check_aligned_starts();
+  endtask
+
   // one lane clock stopped for less than the down time, so only the earliest lane's buffer overflows
   task automatic test_overflow();
     logic [31:0] deskew;
@@ -1765,6 +1856,8 @@ module tte_tb;
       "core_reset_message": test_core_reset_message();
       "lane_resets": test_lane_resets();
       "lane_stop": test_lane_stop();
+      "capture_lane_reset": test_capture_lane_reset();
+      "correlate_restart": test_correlate_restart();
       "overflow": test_overflow();
       "marked_lane": test_marked_lane();
       "watch_timeout": test_watch_timeout();
