@@ -1084,6 +1084,9 @@ module tte_tb;
     wait_data(session, attempt_us, reached);
     if (!reached)
       return;
+    check(u_far_end.message_log.size() > first && u_far_end.message_log[first].kind == MSG_TRAIN_REQ &&
+          u_far_end.message_log[first].argument == 0,
+          "the return from CORRELATE did not open with a TRAIN_REQ for PAM-2");
     check_training_messages(first, 2);
     expect_data_status(0);
     check_aligned_starts();
