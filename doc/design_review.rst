@@ -39,7 +39,7 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
      - A lane reset took the Gray write pointer to zero in one step, which the core could sample half-changed, and the core then read up to 24 stale words. A lane clock stopped in data mode stopped the strobe, and lanes holding skew overflowed within 120 ns.
      - high
      - The core synchronizes the lane reset and holds that lane's read side at zero. A writer stops at full and sets a sticky overflow flag. A lane that is down or any overflow drops ``dec_valid``, flushes the buffers and returns the link to training. While it waits for a stopped lane, the sequencer flushes the running lanes whenever they overflow, so the link cannot stall in REQ_PAM2.
-     - ``test=lane_resets,lane_stop`` (each lane reset alone in data mode, and lane 2's clock stopped for 1 us, each checking that no late word reaches the east port and that the link returns to data mode aligned), ``tests/buffers/run.sh`` (resets in mid-traffic, stopped lane clock), the ``overflow`` case of the two deskew runs with 16 and 18 symbols of withholding (the unwithheld lane's clock stopped short of the down time, so only the most-withheld buffer overflows), and the stopped-lane case of ``sequencer_tb``
+     - ``test=lane_resets,lane_stop,capture_lane_reset,correlate_restart`` (each lane reset alone in data mode, lane 2's clock stopped for 1 us, and lane 1 reset in the middle of the first and of the verify capture, each checking that no late word reaches the east port and that the link returns to data mode aligned), ``tests/buffers/run.sh`` (resets in mid-traffic, stopped lane clock), the ``overflow`` case of the two deskew runs with 16 and 18 symbols of withholding (the unwithheld lane's clock stopped short of the down time, so only the most-withheld buffer overflows), and the stopped-lane case of ``sequencer_tb``
    * - R6
      - A core reset during a read gave ``reg_ack`` with cleared data while the core was in reset. A register reset after the core had written a register dropped a request whose write had already taken effect.
      - medium
@@ -64,7 +64,7 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
      - After a lane reset or an overflow in data mode the link returned to training, but the far end kept sending precoded data. No PAM-2 frames came, the correlator found no frame start, and training restarted without end.
      - high
      - Every attempt opens with a ``TRAIN_REQ`` (PAM-2, or PAM-16 in a fallback attempt) that the far end must acknowledge, resent on NACK or time-out, and the link waits in REQ_PAM2 until the ACK. A message in progress is finished first. The bench far end changes its transmit mode only on a received request.
-     - ``test=sequence_wrap,lane_reset_training`` (lane resets in TRAIN and in TAPS with the ACK held for 1,000 cycles, and 255 lost retrain requests that wrap the sequence number), ``test=lane_resets,lane_stop``, ``test=protocol,fallback,stale_ack,marked_lane,watch_timeout``, and the Murphi runs ``silent_retrain`` and ``duplicate_by_sequence`` of ``model/run.sh``
+     - ``test=sequence_wrap,lane_reset_training`` (lane resets in TRAIN and in TAPS with the ACK held for 1,000 cycles, and 255 lost retrain requests that wrap the sequence number), ``test=lane_resets,lane_stop,capture_lane_reset,correlate_restart``, ``test=protocol,fallback,stale_ack,marked_lane,watch_timeout``, and the Murphi runs ``silent_retrain`` and ``duplicate_by_sequence`` of ``model/run.sh``
    * - S3
      - The symbol at which the far end starts precoding and the receiver stops its DFE was undefined. A lane precoded while its DFE was still on had its ISI removed twice, and an ACK arriving 50 symbols before the first precoded symbol let 50 wrong words out with ``dec_valid`` high.
      - high
@@ -81,7 +81,13 @@ Status
 
 Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which is the RTL to be frozen. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI (commit 046bf8c). The sign-off run signoff5 passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check on the routed database of run route3. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
 
-Two mutants of sign-off's all-modules draw survive, and neither changes what the ports show. Inverting bit 3 of the sequencer's ``latest`` (survivor 12) alters the value only in cycles in which nothing reads it, and holding lane 1's ``capture_done`` high (survivor 26) never lets the sequencer leave the capture earlier, because all four windows start on the same pop and fill at the same rate. A port-level bench cannot catch either, so they stand as weaknesses of the bench.
+Sign-off's mutants check on the bench of commit d95ddc2 catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
+
+Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. No input reaches a read of the altered value, so the mutant is equivalent, although sign-off's proof does not settle it in its time.
+
+Survivor 26 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane 1 reset is the only event that leaves window 1 short of the others, and it also marks the lane down, on which the sequencer leaves CAPTURE at the next core clock edge. The mutant could show only if a capture cut short by such a reset finished within the two cycles around the arm of a later capture. That needs the pops counted before the next capture (TRAIN_LEN and SETTLE, and BLIND_LEN in a normal attempt) to be fewer than the rest of the cut capture, and then one exact cycle of arrival, which no bench case aims at.
+
+Two cases were added to the lane reset run for these survivors. ``capture_lane_reset`` resets lane 1 for 1 us in the middle of the first and then of the verify capture, and ``correlate_restart`` restarts the link during CORRELATE. Each checks that the return counts no training failure and clears ``DESKEW``, that the next attempt opens with a ``TRAIN_REQ`` for PAM-2 and finds withhold counts that match its frame starts, and that the link reaches data mode aligned. Both cases fail on a copy of the sequencer that counts a lane error as a failure and keeps the withhold counts on a return, and on a copy that starts every return as a fallback attempt. Both pass with either survivor in place.
 
 Open items
 ----------
