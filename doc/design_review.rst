@@ -83,7 +83,7 @@ Every bench run, unit bench and simulation named in the table passes on the RTL 
 
 Sign-off's mutants check on the bench of commit d95ddc2 catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
 
-Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. No input reaches a read of the altered value, so the mutant is equivalent, although sign-off's proof does not settle it in its time.
+Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
 
 Survivor 26 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane 1 reset is the only event that leaves window 1 short of the others, and it also marks the lane down, on which the sequencer leaves CAPTURE at the next core clock edge. The mutant could show only if a capture cut short by such a reset finished within the two cycles around the arm of a later capture. That needs the pops counted before the next capture (TRAIN_LEN and SETTLE, and BLIND_LEN in a normal attempt) to be fewer than the rest of the cut capture, and then one exact cycle of arrival, which no bench case aims at.
 
@@ -93,3 +93,5 @@ Open items
 ----------
 
 R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed tree of run route3 (2.597 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+
+The analysis of survivor 26 shows a hazard that no test has reached. The sequencer takes a window's ``capture_done`` in any cycle of CAPTURE, so a late done pulse from a capture that a lane reset cut short would end the next capture early if it came in the cycle in which that capture is armed. It needs the pops counted between the two captures to be fewer than the rest of the cut capture of 512 pops, which the reset values of the counted phases exclude. Whether the two back-channel exchanges of a new attempt exclude it with the shortest settings has not been shown.
