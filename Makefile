@@ -21,7 +21,7 @@ sdc_files := constraints/flow.sdc constraints/interface.sdc
 
 .PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts route-global route eco final ci early $(addprefix ci-,$(ci_parts)) \
         check-floorplan check-floorplan-faults check-clock-latency-faults check-gray-faults floorplan-image clean FORCE \
-        gds lef lib netlist spef views signoff drc-full
+        gds lef lib sdc netlist spef views signoff drc-full
 
 all: place
 
@@ -217,21 +217,66 @@ ci: | $(logs)
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
 
 # hand-off views
-# GDS, abstract LEF, a timing model for each corner, the netlist with and without supplies, the
-# extracted SPEF and the constraints of both modes, gathered under build/tte/views.
+# Every view is written from the final database into build/tte/views, each timing model in a
+# session of its own after a session that measures the port slews under the chip's drivers.
 view_dir := $(BUILD_DIR)/views
-lef: $(BUILD_DIR)/final.odb
-	CORNER=lef $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_lef.log 2>&1 || { tail -20 $(logs)/view_lef.log; exit 1; }
-lib: $(BUILD_DIR)/final.odb
-	@for corner in slow fast shift; do \
-	  CORNER=$$corner $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_$$corner.log 2>&1 || { tail -20 $(logs)/view_$$corner.log; exit 1; }; \
+view_modes := func shift
+view_corners := slow fast
+view_slow := slow_1p08V_125C
+view_fast := fast_1p32V_m40C
+view_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(view_dir)/tte_$(mode)_$(view_$(corner)).lib))
+view_sdcs := $(foreach mode,$(view_modes),$(view_dir)/tte_$(mode).sdc)
+view_spefs := $(view_dir)/tte_slow.spef $(view_dir)/tte_typical.spef $(view_dir)/tte_fast.spef
+view_netlists := $(view_dir)/tte.v $(view_dir)/tte_pg.v
+view_chains := $(view_dir)/tte_scan_chains.csv $(view_dir)/tte_scan_order.csv
+view_files := $(view_dir)/tte.gds $(view_dir)/tte.lef $(view_libs) $(view_sdcs) $(view_spefs) $(view_netlists) $(view_chains)
+view_inputs := $(BUILD_DIR)/final.odb scripts/write_views.tcl constraints/interface.sdc
+
+$(view_dir):
+	@mkdir -p $@
+
+$(view_dir)/tte.gds: $(BUILD_DIR)/final.gds | $(view_dir)
+	cp $< $@
+
+$(view_dir)/tte.lef: $(view_inputs) | $(view_dir) $(logs)
+	@VIEW=lef $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_lef.log 2>&1 || { tail -20 $(logs)/view_lef.log; exit 1; }
+	@test -f $@ || { echo "no $@"; exit 1; }
+
+define view_lib
+$(view_dir)/tte_$(1)_$(view_$(2)).lib: $(view_inputs) constraints/$(1).sdc | $(view_dir) $(logs)
+	@echo "== timing model, $(1) at the $(2) corner"
+	@for view in slews model; do \
+	  VIEW=$$$$view MODE=$(1) CORNER=$(2) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/write_views.tcl \
+	    > $(logs)/view_$$$${view}_$(1)_$(2).log 2>&1 || { tail -20 $(logs)/view_$$$${view}_$(1)_$(2).log; exit 1; }; \
 	done
-netlist spef: $(BUILD_DIR)/final.odb
-	@mkdir -p $(view_dir)
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final_pg.v $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(view_dir)/
-views: gds lef lib netlist
-	@mkdir -p $(view_dir)
-	cp $(BUILD_DIR)/final.gds $(view_dir)/tte.gds
+	@test -f $$@ || { echo "no $$@"; exit 1; }
+endef
+$(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eval $(call view_lib,$(mode),$(corner)))))
+
+$(view_sdcs): $(view_dir)/tte_%.sdc: $(view_inputs) constraints/%.sdc | $(view_dir) $(logs)
+	@VIEW=sdc MODE=$* CORNER=slow $(OPENROAD) -no_init -exit scripts/write_views.tcl > $(logs)/view_sdc_$*.log 2>&1 || { tail -20 $(logs)/view_sdc_$*.log; exit 1; }
+	@test -f $@ || { echo "no $@"; exit 1; }
+
+$(view_dir)/tte.v: $(BUILD_DIR)/final.odb | $(view_dir)
+	cp $(BUILD_DIR)/final.v $@
+$(view_dir)/tte_pg.v: $(BUILD_DIR)/final.odb | $(view_dir)
+	cp $(BUILD_DIR)/final_pg.v $@
+$(view_dir)/tte_typical.spef: $(BUILD_DIR)/final.odb | $(view_dir)
+	cp $(BUILD_DIR)/final.spef $@
+$(view_dir)/tte_slow.spef $(view_dir)/tte_fast.spef: $(view_dir)/tte_%.spef: $(BUILD_DIR)/final.odb | $(view_dir)
+	cp $(BUILD_DIR)/final_$*.spef $@
+
+# The chain table is traced on the final database through the repair buffers.
+$(view_chains) &: $(BUILD_DIR)/final.odb scripts/scan_chains.tcl | $(view_dir) $(logs)
+	@$(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(logs)/view_scan_chains.log 2>&1 || { tail -20 $(logs)/view_scan_chains.log; exit 1; }
+	@tail -1 $(logs)/view_scan_chains.log
+
+lef: $(view_dir)/tte.lef
+lib: $(view_libs)
+sdc: $(view_sdcs)
+netlist: $(view_netlists) $(view_chains)
+spef: $(view_spefs)
+views: $(view_files)
 	@ls -l $(view_dir)
 
 clean:
