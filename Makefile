@@ -21,7 +21,7 @@ sdc_files := constraints/flow.sdc constraints/interface.sdc
 
 .PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts route-global route eco final ci early $(addprefix ci-,$(ci_parts)) \
         check-floorplan check-floorplan-faults check-clock-latency-faults check-gray-faults floorplan-image clean FORCE \
-        gds lef lib sdc netlist spef views signoff drc-full
+        gds lef lib sdc netlist spef views signoff check-model check-model-faults drc-full
 
 all: place
 
@@ -278,6 +278,38 @@ netlist: $(view_netlists) $(view_chains)
 spef: $(view_spefs)
 views: $(view_files)
 	@ls -l $(view_dir)
+
+# model check
+# Each timing model against the flat routed block in both modes at both corners. The committed
+# fault moves one setup value of afe_sample2[3] by 50 ps, and the check must fail on it there.
+STA ?= sta
+model_check_dir := $(BUILD_DIR)/model_check
+model_runs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(mode)_$(corner)))
+
+$(model_check_dir)/flat_%.txt: $(BUILD_DIR)/final.odb scripts/model_check.tcl constraints/interface.sdc $(addprefix constraints/,$(addsuffix .sdc,$(view_modes))) | $(logs)
+	@mkdir -p $(model_check_dir)
+	@run=$*; ROLE=flat MODE=$${run%_*} CORNER=$${run#*_} $(STA) -no_init -exit scripts/model_check.tcl > $(logs)/model_check_flat_$*.log 2>&1 || { tail -20 $(logs)/model_check_flat_$*.log; exit 1; }
+	@test -f $@ || { echo "no $@"; exit 1; }
+
+check-model: $(view_libs) $(foreach run,$(model_runs),$(model_check_dir)/flat_$(run).txt) | $(logs)
+	@status=0; \
+	for run in $(model_runs); do \
+	  ROLE=model MODE=$${run%_*} CORNER=$${run#*_} $(STA) -no_init -exit scripts/model_check.tcl > $(logs)/model_check_$$run.log 2>&1 || status=1; \
+	  report=$(model_check_dir)/report_$$run.txt; \
+	  if [ -f $$report ]; then cat $$report; else tail -20 $(logs)/model_check_$$run.log; echo "no report at $$report"; status=1; fi; \
+	done; \
+	exit $$status
+
+check-model-faults: $(view_dir)/tte_func_$(view_slow).lib $(model_check_dir)/flat_func_slow.txt | $(logs)
+	@report=$(model_check_dir)/report_func_slow_fault.txt; rm -f $$report; \
+	FAULT=tests/cases/model_fault.txt ROLE=model MODE=func CORNER=slow \
+	  $(STA) -no_init -exit scripts/model_check.tcl > $(logs)/model_check_fault.log 2>&1; \
+	status=$$?; grep "^fault:" $(logs)/model_check_fault.log; \
+	test -f $$report || { tail -20 $(logs)/model_check_fault.log; echo "no report at $$report"; exit 1; }; \
+	cat $$report; \
+	if [ $$status -eq 0 ]; then echo "model check passed a faulty model"; exit 1; fi; \
+	grep -qE '^afe_sample2 +-[4-9][0-9]\.[0-9] .* afe_sample2\[3\] rise clk_lane2 setup$$' $$report || { echo "fault on afe_sample2[3] not reported"; exit 1; }; \
+	echo "model check caught the planted fault"
 
 clean:
 	rm -rf $(BUILD_DIR)
