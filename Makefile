@@ -21,7 +21,7 @@ sdc_files := constraints/flow.sdc constraints/interface.sdc
 
 .PHONY: all synth floorplan scan pdn place-global place scan-stitch scan-shift cts route-global route eco final ci early $(addprefix ci-,$(ci_parts)) \
         check-floorplan check-floorplan-faults check-clock-latency-faults check-gray-faults floorplan-image clean FORCE \
-        gds lef lib sdc netlist spef views signoff check-model check-model-faults drc-full
+        gds lef lib sdc netlist spef views signoff check-model check-model-faults check-abstract check-abstract-faults drc-full
 
 all: place
 
@@ -310,6 +310,24 @@ check-model-faults: $(view_dir)/tte_func_$(view_slow).lib $(model_check_dir)/fla
 	if [ $$status -eq 0 ]; then echo "model check passed a faulty model"; exit 1; fi; \
 	grep -qE '^afe_sample2 +-[4-9][0-9]\.[0-9] .* afe_sample2\[3\] rise clk_lane2 setup$$' $$report || { echo "fault on afe_sample2[3] not reported"; exit 1; }; \
 	echo "model check caught the planted fault"
+
+# abstract check
+# The LEF in a small top: keep-out, routing to every signal pin and a TopMetal2 grid on the supply
+# pins. The committed faults put an obstruction into the keep-out and bury dec_valid.
+check-abstract: $(view_dir)/tte.lef scripts/abstract_check.tcl tests/cases/model_top.v | $(logs)
+	@$(OPENROAD) -no_init -threads $(THREADS) -exit scripts/abstract_check.tcl > $(logs)/abstract_check.log 2>&1; \
+	status=$$?; grep -E '^(keepout|route|supply|FAIL|ABSTRACT)' $(logs)/abstract_check.log || tail -20 $(logs)/abstract_check.log; \
+	exit $$status
+
+check-abstract-faults: $(view_dir)/tte.lef scripts/abstract_check.tcl tests/cases/model_top.v | $(logs)
+	@FAULTS=tests/cases/abstract_faults.tcl $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/abstract_check.tcl \
+	  > $(logs)/abstract_check_faults.log 2>&1; \
+	status=$$?; grep -E '^(applying|keepout|route|supply|FAIL|ABSTRACT)|DRT-0073' $(logs)/abstract_check_faults.log; \
+	if [ $$status -eq 0 ]; then echo "abstract check passed a faulty LEF"; exit 1; fi; \
+	grep -q "^FAIL keepout: " $(logs)/abstract_check_faults.log || { echo "obstruction in the keep-out not reported"; exit 1; }; \
+	grep -q "No access point for u_tte/dec_valid" $(logs)/abstract_check_faults.log || { echo "buried dec_valid not reported"; exit 1; }; \
+	grep -q "^FAIL route: " $(logs)/abstract_check_faults.log || { echo "routing failure not reported"; exit 1; }; \
+	echo "abstract check caught both planted faults"
 
 clean:
 	rm -rf $(BUILD_DIR)
