@@ -368,7 +368,8 @@ ci-docs: docs
 # The command first, then the project's own scripts on the final database. A script that misses is
 # accepted only while signoff/pending lists it under its own key; the command's misses are judged
 # by the command itself against the same file.
-own_checks := fourstate scan-final gray-slow gray-fast gray-faults clocks-slow clocks-fast clock-faults utilization laneclock
+own_checks := fourstate scan-final gray-slow gray-fast gray-faults clocks-slow clocks-fast clock-faults utilization laneclock \
+              model model-faults abstract abstract-faults
 pending_file := signoff/pending
 
 .PHONY: signoff signoff-command views $(addprefix own-,$(own_checks))
@@ -390,6 +391,10 @@ own-utilization: $(BUILD_DIR)/5_1_place_global.odb $(BUILD_DIR)/3_scan.odb
 
 own-gray-faults: check-gray-faults
 own-clock-faults: check-clock-latency-faults
+own-model: check-model
+own-model-faults: check-model-faults
+own-abstract: check-abstract
+own-abstract-faults: check-abstract-faults
 
 own-laneclock:
 	tests/laneclock/run.sh
