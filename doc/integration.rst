@@ -65,11 +65,11 @@ The block has 16 scan chains, and each chain stays within one clock domain. Bit 
 Hand-off views
 ==============
 
-``make views`` builds every view below from the final database into ``build/tte/views``. The timing models are written in a session of their own for each corner, with only that corner's Liberty loaded, and from the functional constraints without the ports' driving cells, so that the chip top times its own drivers.
+``make views`` builds every view below from the final database into ``build/tte/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 20 36 44
 
    * - View
      - File
@@ -79,19 +79,33 @@ Hand-off views
      - full layout of the block, SRAM macros included
    * - LEF
      - ``tte.lef``
-     - outline, pins, TopMetal1 supply pins and obstructions, for chip placement and routing
+     - outline, signal pins, the ``VDD`` and ``VSS`` TopMetal1 straps as supply pins, and obstructions on Metal1 to Metal5 over the die less the keep-out
    * - Liberty
-     - ``tte_slow_1p08V_125C.lib``, ``tte_fast_1p32V_m40C.lib``
-     - timing model of the block in ``func`` at the slow and fast corners, with port timing from the routed design
+     - ``tte_func_slow_1p08V_125C.lib``, ``tte_func_fast_1p32V_m40C.lib``, ``tte_shift_slow_1p08V_125C.lib``, ``tte_shift_fast_1p32V_m40C.lib``
+     - timing model of the block for each mode and corner, with the clock insertion delay inside the block
    * - netlist
-     - ``final.v``, ``final_pg.v``
-     - gate-level Verilog of the routed design with the chains, without and with supply connections
-   * - scan netlist
-     - ``5_3_scan.v`` in ``build/tte``, with ``reports/5_3_scan.order.txt``
-     - gate-level Verilog after stitching, with the order of every chain for pattern generation
+     - ``tte.v``, ``tte_pg.v``
+     - gate-level Verilog of the routed design with its 16 chains, without and with supply connections
+   * - scan chains
+     - ``tte_scan_chains.csv``, ``tte_scan_order.csv``
+     - scan input and output, domain, clock and length of each chain, and the order of its flops from the scan input
    * - SPEF
-     - ``final_slow.spef``, ``final_fast.spef``
-     - parasitics extracted from the routed design with the kit's rules, the capacitance scaled by 1.12 and 0.88
+     - ``tte_slow.spef``, ``tte_typical.spef``, ``tte_fast.spef``
+     - parasitics extracted with the kit's rules, the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner
    * - SDC
      - ``tte_func.sdc``, ``tte_shift.sdc``
-     - constraints of the block for ``func`` and for ``shift``
+     - constraints of each mode as sign-off reads them, the reference register of every port budget written out
+
+The LEF obstructions are written in place of those of OpenROAD's abstract, which cover the whole die up to TopMetal2 and therefore the keep-out and the chip's TopMetal2 grid. The abstract carries no antenna values.
+
+Timing models
+-------------
+
+Each model is written from the routed database and its SPEF in an OpenROAD session with only that corner's Liberty loaded, with propagated clocks. The ports' driving cells and output loads of the constraints are left out, because the chip top sets its own and would otherwise count them twice. Each input is given instead the slew that its driver produces on the routed port net, measured in the session before. The setup and hold values of the inputs are measured again with the derates of the constraints, since OpenROAD's model writer sets derates aside. Reset inputs carry the max-delay bound of the constraints, so their setup values contain no clock latency. Clock-to-output arcs are written without derates, and the chip top applies its own.
+
+``make check-model`` reads each model into a top that instantiates the block alone (``tests/cases/model_top.v``), under the block's own port constraints, and compares the worst setup and hold slack of every port, clock and edge with flat timing of the final netlist and SPEF under the same constraints. The port delays count from the clock ports in both, because the model has no register pin to which a budget could refer. The check fails on any difference above 10 ps and on any path found in only one of the two. Paths that end on no register, the ends of a reset's max-delay bound under case analysis, cannot be carried by a model and are counted apart. The chip top sees a block pin as one capacitance, so the model reads the driver's delay into a long port net higher than flat timing does, pessimistic for setup and optimistic for hold.
+
+Abstract check
+--------------
+
+``make check-abstract`` reads the kit's technology LEF and ``tte.lef`` into a top of the block's size plus a 60 um ring, with ``tte`` placed as a macro and one top port on the die edge for each block pin. It checks that no pin or obstruction of the block lies in the keep-out, routes every signal pin from its top port by global and detailed routing, and joins every ``VDD`` and ``VSS`` strap from a TopMetal2 grid through ``add_pdn_connect`` alone.
