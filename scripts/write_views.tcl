@@ -189,8 +189,23 @@ dict for {key bound} $bounds {
     error "the raw model has no arc for $key"
   }
 }
+
+# supply pins
+# The model writer gives VDD and VSS as signal inputs, so they become supply pins of the
+# library's voltages.
+set text [join $output \n]
+if {![regexp {nom_voltage\s*: ([0-9.]+);} $text -> voltage]} {
+  error "no nominal voltage in the raw model"
+}
+regsub {(nom_voltage\s*: [0-9.]+;\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern [format {pin\("%s"\) \{\n(\s*)direction : input;\n\s*capacitance : [0-9.]+;\n} $net]
+  if {![regsub $pattern $text "pg_pin(\"$net\") \{\n\\1voltage_name : $net;\n\\1pg_type : $type;\n" text]} {
+    error "no pin $net in the raw model"
+  }
+}
 set file [open $view_dir/$library.lib w]
-puts -nonewline $file [join $output \n]
+puts -nonewline $file $text
 close $file
 file delete $raw $model_sdc $view_dir/tte_${mode}_$cell_view.slews.tcl
 puts "$library.lib: [dict size $used] check values"
