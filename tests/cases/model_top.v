@@ -1,4 +1,4 @@
-// smallest chip top for the timing model check: every port of tte brought out under its own name
+// chip top that holds the block alone, for the model and abstract checks
 module model_top (
   input clk_core,
   input rst_core_n,
