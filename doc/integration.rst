@@ -105,6 +105,33 @@ Each model is written from the routed database and its SPEF in an OpenROAD sessi
 
 ``make check-model`` reads each model into a top that instantiates the block alone (``tests/cases/model_top.v``), under the block's own port constraints, and compares the worst setup and hold slack of every port, clock and edge with flat timing of the final netlist and SPEF under the same constraints. The port delays count from the clock ports in both, because the model has no register pin to which a budget could refer. The check fails on any difference above 10 ps and on any path found in only one of the two. Paths that end on no register, the ends of a reset's max-delay bound under case analysis, cannot be carried by a model and are counted apart. The chip top sees a block pin as one capacitance, so the model reads the driver's delay into a long port net higher than flat timing does, pessimistic for setup and optimistic for hold.
 
+On the final database built from commit ec4538b the check fails. The table gives the largest difference of model slack less flat slack in each port group, which is the same in ``func`` and ``shift`` to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Port group
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``afe_sample0`` to ``afe_sample3``
+     - 7.2
+     - 5.2
+   * - ``afe_rot``, ``dec_``, ``bc_``, ``scan_out`` (core clock)
+     - 15.3
+     - 7.8
+   * - ``reg_`` (register clock)
+     - 10.0
+     - 6.3
+   * - reset inputs
+     - 1.9
+     - 0.9
+   * - ``scan_in``
+     - 187.2
+     - 102.0
+
+The ``scan_in`` differences come from port nets of up to 424 fF, where a load stands far from the pin (``scan_in[13]`` reaches an antenna diode about 2.4 mm away, and ``scan_in[8]``, ``scan_in[9]``, ``scan_in[11]`` and ``scan_in[12]`` are alike), and the chip's lumped driver delay exceeds the delay on the routed wire by 189 ps at the slow corner. The 15 ps of the core clock come from its port net of 72 fF, on which the model's clock path starts from an ideal ramp rather than from the driver. A model written with the specified drivers and less the driver delay that the chip top computes on the lumped pin would remove both, but it needs that delay from a session of the top.
+
 Abstract check
 --------------
 

@@ -29,7 +29,7 @@ The block is routed and streamed to GDS, and the full sign-off run in both modes
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: one `make signoff` from a clean checkout (about two and a half hours at eight threads), the hand-off views, which `make views` builds but which have not been read into a chip top, and two mutants of the all-modules draw (survivors 12 and 26) that change nothing at the ports and stand as weaknesses of the bench (design review, Status). The core clock's insertion delay of 2.597 ns leaves 0.103 ns to its limit of 2.7 ns, the least margin of any target.
+Open items: one `make signoff` from a clean checkout (about two and a half hours at eight threads), the timing models of the hand-off views, which miss the model check's bound of 10 ps by up to 15 ps at the core ports and 187 ps at scan inputs with long port nets (Integration notes, Timing models), while the abstract passes its check in a small top, and two mutants of the all-modules draw (survivors 12 and 26) that change nothing at the ports and stand as weaknesses of the bench (design review, Status). The core clock's insertion delay of 2.597 ns leaves 0.103 ns to its limit of 2.7 ns, the least margin of any target.
 
 ### Outline for RTL freeze
 
@@ -50,9 +50,10 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | command | what it does |
 |---|---|
 | `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the unit benches, the document check, the lane-clock and four-state simulations, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check and the Gray report with their planted faults |
-| `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tte.toml` and the project's own scripts (four-state and lane-clock simulations, scan shift on the final netlist, Gray report and clock insertion and skew at both corners, utilization, and the planted faults of the Gray and clock checks); a script's miss is accepted only while `signoff/pending` lists it |
+| `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tte.toml` and the project's own scripts (four-state and lane-clock simulations, scan shift on the final netlist, Gray report and clock insertion and skew at both corners, utilization, the model and abstract checks of the hand-off views, and the planted faults of the Gray, clock, model and abstract checks); a script's miss is accepted only while `signoff/pending` lists it |
 | `make place`, `make scan-stitch`, `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
-| `make views` | the hand-off views in `build/tte/views`: GDS, abstract LEF, Liberty at both corners, netlists, SPEF and resolved SDC for both modes |
+| `make views` | the hand-off views in `build/tte/views`: GDS, abstract LEF, Liberty for both modes at both corners, netlists with the scan chain table, SPEF at three corners and resolved SDC for both modes |
+| `make check-model`, `make check-abstract` | each timing model in a small top against flat timing of the routed block, and the abstract LEF in a small top floorplan (keep-out, routing to every pin, supply straps joined from TopMetal2); `check-model-faults` and `check-abstract-faults` plant a fault in a copy of each view |
 | `make layout-image` | the layout picture above, from the final GDS (`scripts/layout_image.py`) |
 | `make units`, `make laneclock`, `make fourstate`, `make scan-shift` | the unit benches, the lane-clock and four-state simulations, and the shift simulation on the stitched netlist |
 | `make model` | the Murphi model of the back-channel protocol (outside CI) |
