@@ -217,8 +217,9 @@ ci: | $(logs)
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
 
 # hand-off views
-# Every view is written from the final database into build/tte/views, each timing model in a
-# session of its own after a session that measures the port slews under the chip's drivers.
+# Every view is written from the final database into build/tte/views. Each timing model takes
+# sessions of its own: the port slews under the chip's drivers, the model, then its correction for
+# the drivers and loads of the port constraints (scripts/model_context.tcl).
 view_dir := $(BUILD_DIR)/views
 view_modes := func shift
 view_corners := slow fast
@@ -230,7 +231,7 @@ view_spefs := $(view_dir)/tte_slow.spef $(view_dir)/tte_typical.spef $(view_dir)
 view_netlists := $(view_dir)/tte.v $(view_dir)/tte_pg.v
 view_chains := $(view_dir)/tte_scan_chains.csv $(view_dir)/tte_scan_order.csv
 view_files := $(view_dir)/tte.gds $(view_dir)/tte.lef $(view_libs) $(view_sdcs) $(view_spefs) $(view_netlists) $(view_chains)
-view_inputs := $(BUILD_DIR)/final.odb scripts/write_views.tcl constraints/interface.sdc
+view_inputs := $(BUILD_DIR)/final.odb scripts/write_views.tcl scripts/model_context.tcl tests/cases/model_top.v constraints/interface.sdc
 
 $(view_dir):
 	@mkdir -p $@
@@ -249,6 +250,11 @@ $(view_dir)/tte_$(1)_$(view_$(2)).lib: $(view_inputs) constraints/$(1).sdc | $(v
 	  VIEW=$$$$view MODE=$(1) CORNER=$(2) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/write_views.tcl \
 	    > $(logs)/view_$$$${view}_$(1)_$(2).log 2>&1 || { tail -20 $(logs)/view_$$$${view}_$(1)_$(2).log; exit 1; }; \
 	done
+	@for role in driven ideal top; do \
+	  ROLE=$$$$role MODE=$(1) CORNER=$(2) $$(STA) -no_init -exit scripts/model_context.tcl \
+	    > $(logs)/view_context_$$$${role}_$(1)_$(2).log 2>&1 || { tail -20 $(logs)/view_context_$$$${role}_$(1)_$(2).log; exit 1; }; \
+	done
+	@tail -1 $(logs)/view_context_top_$(1)_$(2).log
 	@test -f $$@ || { echo "no $$@"; exit 1; }
 endef
 $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eval $(call view_lib,$(mode),$(corner)))))

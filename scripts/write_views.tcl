@@ -126,6 +126,7 @@ write_timing_model -library_name $library -cell_name tte $raw
 # the derates: the delay from the pin less the clock latency plus the check, or without the latency
 # on a max-delay path, which in both modes always ignores it.
 set bounds {}
+set path_delay {}
 set unclocked 0
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
@@ -147,6 +148,7 @@ foreach port [all_inputs -no_clocks] {
         set key [list $name ${check}_[expr {[$clock_edge transition] eq "^" ? "rising" : "falling"}] [get_name [$clock_edge clock]] $edge]
         if {![dict exists $bounds $key] || $bound > [dict get $bounds $key]} {
           dict set bounds $key $bound
+          dict set path_delay $key [$path_end is_path_delay]
         }
       }
     }
@@ -206,6 +208,9 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
 }
 set file [open $view_dir/$library.lib w]
 puts -nonewline $file $text
+close $file
+set file [open $view_dir/$library.path_delay.tcl w]
+puts $file [list set path_delay $path_delay]
 close $file
 file delete $raw $model_sdc $view_dir/tte_${mode}_$cell_view.slews.tcl
 puts "$library.lib: [dict size $used] check values"
