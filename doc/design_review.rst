@@ -79,9 +79,9 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which is the RTL to be frozen. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI (commit 046bf8c). The sign-off run signoff5 passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check on the routed database of run route3. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
+Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which has been frozen since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean1 built the routed database from a clean checkout, and its sign-off runs (signoff7 at commit ec4538b and signoff9 at 02f3da7) passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
 
-Sign-off's mutants check on the bench of commit d95ddc2 catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
+Sign-off's mutants check on the bench of commit a216d70 (and again in run signoff8) catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
 
 Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
 

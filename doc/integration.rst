@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle derived from the measured cell area, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um (runs route1 to route3). It is fixed at RTL freeze, and the outline in the delivered LEF is the one that counts.
+Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um. It was derived from 53% utilization of the cell area after scan replacement and is fixed in the floorplan script since RTL freeze, so the outline in the delivered LEF is the one that counts. Figures below come from release run signoff10 on the database of run clean1, which ``make signoff`` built in one piece from a clean checkout.
 
 Placement in the chip
 =====================
@@ -11,42 +11,83 @@ The block is placed with the AFE to its west and the data-mode decoder to its ea
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 10 16 10 8 56
 
    * - Edge
      - Neighbour
+     - Layer
      - Pins
+     - Groups
    * - west
      - AFE
+     - Metal3
+     - 64
      - ``clk_laneN``, ``rst_laneN_n``, ``afe_sampleN``, ``afe_rotN`` in four groups, lane 0 highest and lane 3 just above the keep-out
    * - east
      - decoder
+     - Metal3
+     - 65
      - ``dec_value``, ``dec_symbol``, ``dec_valid``, centred, in lane order
    * - north
      - back channel
+     - Metal2
+     - 68
      - ``bc_`` pins in a 150 um channel at the centre of the edge
    * - south
      - PLL, housekeeping, test
+     - Metal2
+     - 117
      - ``clk_core`` and ``rst_core_n`` beside the keep-out, then the register, scan and test pins east of the south macro row
+
+Every signal pin sits on the die edge, and the LEF gives its exact place. Most inputs load their pin with 2 to 10 fF. The clock ports load theirs with 55 to 72 fF, the wire up to the tree's first buffer. Five scan inputs are heavier, because their port nets run to the first flop of a chain far from the south edge: ``scan_in[13]`` 0.42 pF, ``scan_in[9]`` 0.33 pF, ``scan_in[8]`` 0.25 pF, ``scan_in[11]`` and ``scan_in[12]`` 0.16 pF. They are driven only in scan shift at 25 MHz, but the driver must be sized for them.
 
 Power
 =====
 
 The block has two supply nets, ``VDD`` and ``VSS``. The array supply of every SRAM is joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 vertical straps, and the chip connects them from its TopMetal2 grid with vias along each strap. The block has nothing on TopMetal2, so the chip grid can run over the whole block.
 
-The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. On the routed database the static drop is 1.8 mV (0.15%) on the worse rail at the workload's 84.0 mW (run signoff4).
+The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. On the routed database the static drop is 1.8 mV (0.15%) on the worse rail at the workload's 84.0 mW (run signoff10), against a limit of 3%. The supply pins are 29 ``VDD`` and 30 ``VSS`` straps, every one of which the abstract check joins from a TopMetal2 grid.
 
 Clocks
 ======
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its target is given in the specification's targets. On the routed tree (run route3, extracted, with derates) the core clock reaches its registers in at most 2.597 ns with 0.522 ns of skew at the slow corner and in at most 1.159 ns at the fast corner, and every lane clock in at most 0.952 ns with at most 0.040 ns of skew. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread at the registers on the extracted tree with derates (run clean1, ``make own-clocks-slow`` and ``own-clocks-fast``). Clock gates and SRAM clock pins are left out of the spread, because they are meant to be early. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Registers
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+   * - ``clk_core``
+     - 5,997
+     - 2.597
+     - 0.522
+     - 1.159
+     - 0.239
+   * - ``clk_lane0`` to ``clk_lane3``
+     - 295 each
+     - 0.932 to 0.952
+     - 0.029 to 0.040
+     - 0.413 to 0.419
+     - 0.013 to 0.025
+   * - ``clk_reg``
+     - 87
+     - 0.847
+     - 0.015
+     - 0.380
+     - 0.019
 
 Port budgets
 ============
 
-The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The reset ports need no timing relation to any clock, because release is synchronized in each domain.
+The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.225 ns (run signoff9). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
 
 The AFE must apply a new rotator code with the latency stated in the chapter Interface, since the lane datapath takes the rotator step out of its phase at that point.
 
@@ -60,7 +101,34 @@ In functional operation the chip must hold ``scan_en`` and ``test_mode`` at 0. F
 Scan
 ====
 
-The block has 16 scan chains, and each chain stays within one clock domain. Bit k of ``scan_in`` and ``scan_out`` belongs to chain k, and the chain's clock is listed in the chapter Interface under Ports. The RTL ties ``scan_out`` low, and the chains exist only in the netlists after stitching. Chains 0 to 10 hold 545 or 546 core flops each, chains 11 to 14 the 295 flops of lanes 0 to 3, and chain 15 the 87 flops of the register domain (run scan1).
+The block has 16 scan chains of 7,264 flops, and each chain stays within one clock domain. Bit k of ``scan_in`` and ``scan_out`` belongs to chain k. The RTL ties ``scan_out`` low, and the chains exist only in the netlists after stitching. No chain inverts, and every chain output leaves through a buffer at its pin. The chain table of the views (``tte_scan_chains.csv``) and the flop order from each scan input (``tte_scan_order.csv``) are traced on the final database, and the shift simulation of run clean1 passes through every chain of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Chains
+     - Domain
+     - Clock
+     - Flops per chain
+     - Pins
+   * - 0 to 10
+     - core
+     - ``clk_core``
+     - 545 or 546
+     - south edge
+   * - 11 to 14
+     - lanes 0 to 3
+     - ``clk_lane0`` to ``clk_lane3``
+     - 295
+     - south edge
+   * - 15
+     - register
+     - ``clk_reg``
+     - 87
+     - south edge
+
+For shift, ``scan_en`` and ``test_mode`` are held at 1 and every clock runs at 25 MHz. Each chain is shifted on its own clock, and the budgets of the scan ports in the chapter Interface under Ports apply against it.
 
 Hand-off views
 ==============
@@ -101,11 +169,13 @@ The LEF obstructions are written in place of those of OpenROAD's abstract, which
 Timing models
 -------------
 
-Each model is written from the routed database and its SPEF in an OpenROAD session with only that corner's Liberty loaded, with propagated clocks. The ports' driving cells and output loads of the constraints are left out, because the chip top sets its own and would otherwise count them twice. Each input is given instead the slew that its driver produces on the routed port net, measured in the session before. The setup and hold values of the inputs are measured again with the derates of the constraints, since OpenROAD's model writer sets derates aside. Reset inputs carry the max-delay bound of the constraints, so their setup values contain no clock latency. Clock-to-output arcs are written without derates, and the chip top applies its own.
+Each model is written from the routed database and its SPEF with only that corner's Liberty loaded and with propagated clocks, so every arc holds the clock insertion delay. OpenROAD's model writer gives the arcs and their load tables. The ports' driving cells and output loads of the constraints are left out of that session, because the chip top sets its own and would otherwise count them twice, and each input is given instead the slew that its driver produces on the routed port net. The setup and hold values of the inputs are measured again with the derates of the constraints, since the model writer sets derates aside. Reset inputs carry the max-delay bound of the constraints, so their setup values contain no clock latency.
 
-``make check-model`` reads each model into a top that instantiates the block alone (``tests/cases/model_top.v``), under the block's own port constraints, and compares the worst setup and hold slack of every port, clock and edge with flat timing of the final netlist and SPEF under the same constraints. The port delays count from the clock ports in both, because the model has no register pin to which a budget could refer. The check fails on any difference above 10 ps and on any path found in only one of the two. Paths that end on no register, the ends of a reset's max-delay bound under case analysis, cannot be carried by a model and are counted apart. The chip top sees a block pin as one capacitance, so the model reads the driver's delay into a long port net higher than flat timing does, pessimistic for setup and optimistic for hold.
+A last step corrects the model for the drivers and loads of the port constraints (``sg13g2_buf_4`` on data inputs, ``sg13g2_buf_8`` on clocks, 20 fF on outputs). The chip top computes a driver's delay into a model pin as one lumped capacitance, while the routed block sees the same driver on a resistive port net, and the model writer starts each port net from an ideal ramp. The step times the routed block with and without the drivers and the model in a top that holds it alone, and moves each setup and hold value by the difference at its data pin and its clock pin. The data pin's difference is taken at the latest load of the port net, and a clock's at a register's clock pin, so that the slew given to the tree's first buffer counts. Each clock-to-output table is moved so that, late-derated by the top as every cell arc is, it gives the routed delay at 20 fF. The models are therefore exact for the specified drivers and load, and with other drivers the top's own lumped computation applies.
 
-On the final database built from commit ec4538b the check fails. The table gives the largest difference of model slack less flat slack in each port group, which is the same in ``func`` and ``shift`` to 0.1 ps.
+``make check-model`` reads each model into that top (``tests/cases/model_top.v``), under the block's own port constraints, and compares the worst setup and hold slack of every port, clock and edge with flat timing of the final netlist and SPEF under the same constraints. The port delays count from the clock ports in both, because the model has no register pin to which a budget could refer. The check fails on any difference above 10 ps and on any path found in only one of the two. Paths that end on no register, the ends of a reset's max-delay bound under case analysis, cannot be carried by a model and are counted apart. ``make check-model-faults`` moves one setup value of ``afe_sample2[3]`` by 50 ps in a copy of the model, and the check must fail on it.
+
+The table gives the largest difference of model slack less flat slack in each port group (run clean1, third pass, at commit 02f3da7). ``func`` and ``shift`` agree to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -115,24 +185,28 @@ On the final database built from commit ec4538b the check fails. The table gives
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``afe_sample0`` to ``afe_sample3``
-     - 7.2
-     - 5.2
-   * - ``afe_rot``, ``dec_``, ``bc_``, ``scan_out`` (core clock)
-     - 15.3
-     - 7.8
-   * - ``reg_`` (register clock)
-     - 10.0
-     - 6.3
+     - 0.8
+     - 0.6
+   * - ``afe_rot``, ``dec_``, ``bc_``, ``scan_out``
+     - 0.2
+     - 0.2
+   * - ``reg_``
+     - 1.5
+     - 0.4
    * - reset inputs
-     - 1.9
-     - 0.9
+     - 1.6
+     - 0.8
    * - ``scan_in``
-     - 187.2
-     - 102.0
+     - 22.2
+     - 8.4
 
-The ``scan_in`` differences come from port nets of up to 424 fF, where a load stands far from the pin (``scan_in[13]`` reaches an antenna diode about 2.4 mm away, and ``scan_in[8]``, ``scan_in[9]``, ``scan_in[11]`` and ``scan_in[12]`` are alike), and the chip's lumped driver delay exceeds the delay on the routed wire by 189 ps at the slow corner. The 15 ps of the core clock come from its port net of 72 fF, on which the model's clock path starts from an ideal ramp rather than from the driver. A model written with the specified drivers and less the driver delay that the chip top computes on the lumped pin would remove both, but it needs that delay from a session of the top.
+The check misses at the slow corner, on ``scan_in[11]``, and this stands open in ``signoff/pending``. The port nets of ``scan_in[8]``, ``[9]`` and ``[11]`` to ``[13]`` carry 0.16 to 0.42 pF over up to 2.4 mm, and a Liberty pin holds one capacitance and one check value per arc, so the slew that the driver gives at the far flop is not represented. Buffers at those pins would make the nets short, a layout change that has not been made on the signed database. Before the correction step the models missed by 15.3 ps at the core ports and 187.2 ps at ``scan_in[13]``.
+
+The models leave out what a Liberty view of a block cannot hold. There is one check value per input arc, independent of the input slew. Each output's minimum delay uses its maximum-delay table, early-derated by the top. The clock-tree arcs that give the insertion delay carry no derate. No arc is given between clock domains, because the block times no path across them. Scan and test pins are timed only in the mode that uses them, and ``scan_en`` and ``test_mode`` are held by case analysis as in the constraints.
 
 Abstract check
 --------------
 
 ``make check-abstract`` reads the kit's technology LEF and ``tte.lef`` into a top of the block's size plus a 60 um ring, with ``tte`` placed as a macro and one top port on the die edge for each block pin. It checks that no pin or obstruction of the block lies in the keep-out, routes every signal pin from its top port by global and detailed routing, and joins every ``VDD`` and ``VSS`` strap from a TopMetal2 grid through ``add_pdn_connect`` alone.
+
+On the database of run clean1 the keep-out is free on every layer, all 314 signal pins route from their top ports without a violation, and all 29 ``VDD`` and 30 ``VSS`` straps are joined. ``make check-abstract-faults`` puts an obstruction into the keep-out and buries ``dec_valid`` in a copy of the LEF, and the check must report both.

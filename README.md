@@ -6,34 +6,41 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-The block is routed and streamed to GDS, and the full sign-off run in both modes, signoff5, gives **SIGNOFF PASS** on the database that `make` built with the scripts of commit `046bf8c` (29 checks pass, and frozen, rebuilt, levels, faults and record do not apply), and a second run on the same database, signoff6, also passes the record check against `runs/signoff.csv` (30 checks). The project's own scripts pass on the same database. The database was built stage by stage across the commits of runs route2 and route3, and the content stamps show it equal to what commit `046bf8c` builds, but one `make signoff` from a clean checkout has not yet been run in one piece, so the block is not yet signed off by that definition. The DRC run leaves out the kit's extra rules, as the release bars do above 10,000 cells. They ran once, on run route1, and reported only the two Metal5 area markers at that run's trunk gap. The RTL has not changed since the trial netlist (commit `d2226bd`), and it is ready to be frozen with the outline below. Figures name the run that made them, and the runs are recorded in `runs/` (table `runs/runs.csv`, a record per run).
+Release 1.0 (tag `v1.0`) is the database that `make` builds from commit `02f3da7`, handed over with the views of `make views`. Run clean1 built it with one `make signoff THREADS=8` from a clean checkout of commit `ec4538b` in 7,198 s, and every stage, the sign-off command and every own script of that commit passed, so the block was signed off there. Later commits changed no stage input, and the same database gave **SIGNOFF PASS** again at `02f3da7` (run signoff9, 30 checks, the lock check included) and with the release bars (run signoff10). The kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS and found no marker.
+
+One own script misses at `02f3da7`, so release 1.0 is not signed off in full. The model check of the hand-off views, added for the hand-off, finds the timing models within 1.6 ps of flat timing at every port except five scan inputs with long port nets, where they differ by up to 22.2 ps at the slow corner against a bound of 10 ps. Three model writers were tried, and the remedy is a buffer at each of those pins, a layout change that has not been made. The miss stands in `signoff/pending` and in the integration notes (Hand-off views, Timing models).
+
+Figures come from the database of run clean1 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean1.rst` for this release).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | WNS +0.190 ns (`func`), +0.257 ns (`shift`) | signoff5 |
-| hold, fast corner, both modes | met | WNS +0.053 ns | signoff5 |
-| core clock insertion / skew, slow corner | 2.7 ns / 0.6 ns | 2.597 ns / 0.522 ns (fast corner 1.159 / 0.239 ns) | `make own-clocks-slow` on route3 |
-| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.952 ns / 0.040 ns | `make own-clocks-slow` on route3 |
-| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.497 ns, spread at most 0.424 ns (slow); 0.207 and 0.185 ns (fast) | `make own-gray-slow`, `own-gray-fast` on route3 |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) on the worse rail at 84.0 mW | signoff5 |
-| utilization after scan replacement, core less keep-out | 53% at the start | 52.8% | `make own-utilization` |
-| DRC, LVS, routing, antennas | clean | no marker, opens, shorts or antenna violations; LVS matches | signoff5 |
-| scan chains | 16, one domain each, shift through every chain | 16 chains, 7,264 flops, shift passes on the final netlist | `make own-scan-final` on route3 |
-| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff5 bench |
-| lane-clock simulation, 40,000 core cycles | no over- or underflow, lanes aligned | passes | `make own-laneclock` |
-| four-state reset simulation | no unknown control output after reset | passes | `make own-fourstate` |
-| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.5% of branches | signoff5 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | signoff5 |
-| power, workload run | no limit | 84.0 mW, of which 33.4 mW in the clock network | signoff5 |
-| size | about 35,000 cells | 65,207 logic cells at FFE_TAPS = 3 | signoff5 size |
+| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | WNS +0.190 ns (`func`), +0.257 ns (`shift`) | signoff9 |
+| hold, fast corner, both modes | met | WNS +0.053 ns | signoff9 |
+| core clock insertion / skew, slow corner | 2.7 ns / 0.6 ns | 2.597 ns / 0.522 ns, margins 0.103 / 0.078 ns (fast corner 1.159 / 0.239 ns) | clean1, `own-clocks-slow` |
+| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.952 ns / 0.040 ns | clean1, `own-clocks-slow` |
+| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.497 ns, spread at most 0.424 ns (slow); 0.207 and 0.185 ns (fast) | clean1, `own-gray-slow`, `own-gray-fast` |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) on the worse rail at 84.0 mW | signoff9 |
+| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff9 |
+| utilization after scan replacement, core less keep-out | 53% at the start | 52.8% | clean1, `own-utilization` |
+| DRC, LVS, routing, antennas | clean | no marker (590 rules; 862 with the extra rules), no open, short or antenna violation; LVS matches | signoff9, drc-full |
+| scan chains | 16, one domain each, shift through every chain | 16 chains, 7,264 flops, shift passes on the final netlist | clean1, `own-scan-final` |
+| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff9 bench |
+| lane-clock simulation, 40,000 core cycles | no over- or underflow, lanes aligned | passes | clean1, `own-laneclock` |
+| four-state reset simulation | no unknown control output after reset | passes | clean1, `own-fourstate` |
+| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.5% of branches | signoff9 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | signoff9 |
+| timing models against flat timing | 10 ps | 1.6 ps, but 22.2 ps at five scan inputs (open) | clean1, `check-model` at `02f3da7` |
+| abstract in a small top | keep-out free, every pin reached | 314 signal pins routed, 59 supply straps joined | clean1, `check-abstract` |
+| power, workload run | no limit | 84.0 mW, of which 33.4 mW in the clock network | signoff9 |
+| size | about 35,000 cells | 65,207 logic cells at FFE_TAPS = 3 | signoff9 size |
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: one `make signoff` from a clean checkout (about two and a half hours at eight threads), the timing models of the hand-off views, which miss the model check's bound of 10 ps by up to 15 ps at the core ports and 187 ps at scan inputs with long port nets (Integration notes, Timing models), while the abstract passes its check in a small top, and two mutants of the all-modules draw (survivors 12 and 26) that change nothing at the ports and stand as weaknesses of the bench (design review, Status). The core clock's insertion delay of 2.597 ns leaves 0.103 ns to its limit of 2.7 ns, the least margin of any target.
+Open items: the timing-model miss at five scan inputs above, and two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The core clock's insertion delay of 2.597 ns leaves 0.103 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
 
-### Outline for RTL freeze
+### Outline
 
-The floorplan script derives the outline from 53% utilization of the measured area after scan replacement (922,769 um2 of cells, 105,438 um2 of scan growth and 701,578 um2 of macros), and every routed run uses it.
+The floorplan script holds the outline fixed since RTL freeze. It was derived from 53% utilization of the measured area after scan replacement (922,769 um2 of cells, 105,438 um2 of scan growth and 701,578 um2 of macros), and the floorplan report still gives the derived outline beside it.
 
 | item | box (um) | area (um2) |
 |---|---|---|
@@ -54,6 +61,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make place`, `make scan-stitch`, `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/tte/views`: GDS, abstract LEF, Liberty for both modes at both corners, netlists with the scan chain table, SPEF at three corners and resolved SDC for both modes |
 | `make check-model`, `make check-abstract` | each timing model in a small top against flat timing of the routed block, and the abstract LEF in a small top floorplan (keep-out, routing to every pin, supply straps joined from TopMetal2); `check-model-faults` and `check-abstract-faults` plant a fault in a copy of each view |
+| `make drc-full` | sign-off's DRC check once with the kit's extra rules, from a copy of the configuration |
 | `make layout-image` | the layout picture above, from the final GDS (`scripts/layout_image.py`) |
 | `make units`, `make laneclock`, `make fourstate`, `make scan-shift` | the unit benches, the lane-clock and four-state simulations, and the shift simulation on the stitched netlist |
 | `make model` | the Murphi model of the back-channel protocol (outside CI) |
