@@ -8,7 +8,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 Release 1.0 (tag `v1.0`) is the database that `make` builds from commit `02f3da7`, handed over with the views of `make views`. Run clean1 built it with one `make signoff THREADS=8` from a clean checkout of commit `ec4538b` in 7,198 s, and every stage, the sign-off command and every own script of that commit passed, so the block was signed off there. Later commits changed no stage input, and the same database gave **SIGNOFF PASS** again at `02f3da7` (run signoff9, 30 checks, the lock check included) and with the release bars (run signoff10). The kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS and found no marker.
 
-One own script misses at `02f3da7`, so release 1.0 is not signed off in full. The model check of the hand-off views, added for the hand-off, finds the timing models within 1.6 ps of flat timing at every port except five scan inputs with long port nets, where they differ by up to 22.2 ps at the slow corner against a bound of 10 ps. Three model writers were tried, and the remedy is a buffer at each of those pins, a layout change that has not been made. The miss stands in `signoff/pending` and in the integration notes (Hand-off views, Timing models).
+One own script misses at `02f3da7`, so release 1.0 is not signed off in full. The model check of the hand-off views, added for the hand-off, finds the timing models within 1.6 ps of flat timing at every port except five scan inputs with long port nets, where they differ by up to 22.2 ps at the slow corner against a bound of 10 ps. Three model writers were tried. The remedy is a buffer at each of those pins: run exp1, on a copy of the build with that rule added to the ECO, brought the slow `func` model within 1.6 ps, but it changes the released database and has not been carried into the flow. The miss stands in `signoff/pending` and in the integration notes (Hand-off views, Timing models).
 
 Figures come from the database of run clean1 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean1.rst` for this release).
 
