@@ -45,8 +45,12 @@ proc net_pins {} {
 # port and macro pin buffers
 # Every port must meet a buffer of its own, and the stitching left a few scan inputs straight on
 # their first flop. An SRAM output may drive 64 fF, which is about 300 um of wire at the slow
-# corner, so an output whose loads lie more than 150 um away gets a buffer at its pin. Both are
-# inserted here on the routed database and added to the round's changes.
+# corner, so an output whose loads lie more than 150 um away gets a buffer at its pin. An input
+# port whose net reaches a load more than 150 um away gets one too: a timing model holds one pin
+# capacitance and one check value per arc, and cannot represent the slew that the chip's driver
+# gives at the end of such a net. The buffer takes every load of the net, antenna diodes included,
+# so that the port net ends at the buffer. All are inserted here on the routed database and added
+# to the round's changes.
 proc buffer_loads {net name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -58,7 +62,7 @@ proc buffer_loads {net name x y} {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal]} {
       $iterm disconnect
       $iterm connect $output
     }
@@ -80,8 +84,14 @@ foreach port [$block getBTerms] {
       set bare 1
     }
   }
-  if {!$bare} continue
   set box [[lindex [$port getBPins] 0] getBBox]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok && abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > 150 * $dbu} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
   lappend pin_buffers [list $net eco${round}_port_buffer_[llength $pin_buffers] [$box xCenter] [$box yCenter] [$port getName]]
 }
 set reach [expr {150 * $dbu}]
