@@ -79,7 +79,7 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which has been frozen since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean1 built the routed database from a clean checkout, and its sign-off runs (signoff7 at commit ec4538b and signoff9 at 02f3da7) passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
+Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which has been frozen since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean1 built the routed database from a clean checkout, and its sign-off runs (signoff7 at commit ec4538b and signoff9 at 02f3da7) passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check. Run clean2 rebuilt the database from a clean checkout of commit 2d45c95, whose ECO buffers the input pins with long port nets, and its sign-off run signoff11 passed the same checks. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
 
 Sign-off's mutants check on the bench of commit a216d70 (and again in run signoff8) catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
 
@@ -92,6 +92,6 @@ Two cases were added to the lane reset run for these survivors. ``capture_lane_r
 Open items
 ----------
 
-R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed tree of run route3 (2.597 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
 The analysis of survivor 26 shows a hazard that no test has reached. The sequencer takes a window's ``capture_done`` in any cycle of CAPTURE, so a late done pulse from a capture that a lane reset cut short would end the next capture early if it came in the cycle in which that capture is armed. It needs the pops counted between the two captures to be fewer than the rest of the cut capture of 512 pops, which the reset values of the counted phases exclude. Whether the two back-channel exchanges of a new attempt exclude it with the shortest settings has not been shown.

@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um. It was derived from 53% utilization of the cell area after scan replacement and is fixed in the floorplan script since RTL freeze, so the outline in the delivered LEF is the one that counts. Figures below come from release run signoff10 on the database of run clean1, which ``make signoff`` built in one piece from a clean checkout.
+Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um. It was derived from 53% utilization of the cell area after scan replacement and is fixed in the floorplan script since RTL freeze, so the outline in the delivered LEF is the one that counts. Figures below come from release 1.1: run clean2, which ``make signoff`` built in one piece from a clean checkout, and its sign-off run signoff11.
 
 Placement in the chip
 =====================
@@ -39,21 +39,21 @@ The block is placed with the AFE to its west and the data-mode decoder to its ea
      - 117
      - ``clk_core`` and ``rst_core_n`` beside the keep-out, then the register, scan and test pins east of the south macro row
 
-Every signal pin sits on the die edge, and the LEF gives its exact place. Most inputs load their pin with 2 to 10 fF. The clock ports load theirs with 55 to 72 fF, the wire up to the tree's first buffer. Five scan inputs are heavier, because their port nets run to the first flop of a chain far from the south edge: ``scan_in[13]`` 0.42 pF, ``scan_in[9]`` 0.33 pF, ``scan_in[8]`` 0.25 pF, ``scan_in[11]`` and ``scan_in[12]`` 0.16 pF. They are driven only in scan shift at 25 MHz, but the driver must be sized for them.
+Every signal pin sits on the die edge, and the LEF gives its exact place. Of the 136 data inputs, 12 are unread and load nothing, 102 load their pin with 2 to 10 fF, and the rest with at most 17 fF, except ``rst_lane0_n``, ``rst_lane2_n`` and ``rst_lane3_n`` with 27 to 31 fF. The clock ports load theirs with 53 to 72 fF, the wire up to the tree's first buffer. No input port net reaches a load more than 150 um from its pin: where the logic lies further in, the port meets a buffer beside the pin.
 
 Power
 =====
 
 The block has two supply nets, ``VDD`` and ``VSS``. The array supply of every SRAM is joined to ``VDD`` inside the block. The supply pins are the block's TopMetal1 vertical straps, and the chip connects them from its TopMetal2 grid with vias along each strap. The block has nothing on TopMetal2, so the chip grid can run over the whole block.
 
-The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. On the routed database the static drop is 1.8 mV (0.15%) on the worse rail at the workload's 84.0 mW (run signoff10), against a limit of 3%. The supply pins are 29 ``VDD`` and 30 ``VSS`` straps, every one of which the abstract check joins from a TopMetal2 grid.
+The block holds its own static IR drop to the limit in the specification's targets, measured with the supply applied at its TopMetal1 pins. This is the block's share of the chip's budget. The chip's own drop from the supply pads to those pins adds to it and must be budgeted at the chip level. On the routed database the static drop is 1.8 mV (0.15%) on the worse rail at the workload's 84.0 mW (run signoff11), against a limit of 3%. The supply pins are 29 ``VDD`` and 30 ``VSS`` straps, every one of which the abstract check joins from a TopMetal2 grid.
 
 Clocks
 ======
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread at the registers on the extracted tree with derates (run clean1, ``make own-clocks-slow`` and ``own-clocks-fast``). Clock gates and SRAM clock pins are left out of the spread, because they are meant to be early. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread at the registers on the extracted tree with derates (run clean2, ``make own-clocks-slow`` and ``own-clocks-fast``). Clock gates and SRAM clock pins are left out of the spread, because they are meant to be early. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +67,10 @@ The insertion delay inside the block is contained in the delivered timing model,
      - Skew, fast (ns)
    * - ``clk_core``
      - 5,997
-     - 2.597
-     - 0.522
-     - 1.159
-     - 0.239
+     - 2.609
+     - 0.520
+     - 1.163
+     - 0.238
    * - ``clk_lane0`` to ``clk_lane3``
      - 295 each
      - 0.932 to 0.952
@@ -79,15 +79,15 @@ The insertion delay inside the block is contained in the delivered timing model,
      - 0.013 to 0.025
    * - ``clk_reg``
      - 87
-     - 0.847
-     - 0.015
-     - 0.380
-     - 0.019
+     - 0.845
+     - 0.016
+     - 0.379
+     - 0.018
 
 Port budgets
 ============
 
-The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.225 ns (run signoff9). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
+The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.227 ns (run signoff11). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
 
 The AFE must apply a new rotator code with the latency stated in the chapter Interface, since the lane datapath takes the rotator step out of its phase at that point.
 
@@ -101,7 +101,7 @@ In functional operation the chip must hold ``scan_en`` and ``test_mode`` at 0. F
 Scan
 ====
 
-The block has 16 scan chains of 7,264 flops, and each chain stays within one clock domain. Bit k of ``scan_in`` and ``scan_out`` belongs to chain k. The RTL ties ``scan_out`` low, and the chains exist only in the netlists after stitching. No chain inverts, and every chain output leaves through a buffer at its pin. The chain table of the views (``tte_scan_chains.csv``) and the flop order from each scan input (``tte_scan_order.csv``) are traced on the final database, and the shift simulation of run clean1 passes through every chain of the final netlist.
+The block has 16 scan chains of 7,264 flops, and each chain stays within one clock domain. Bit k of ``scan_in`` and ``scan_out`` belongs to chain k. The RTL ties ``scan_out`` low, and the chains exist only in the netlists after stitching. No chain inverts, and every chain output leaves through a buffer at its pin. The chain table of the views (``tte_scan_chains.csv``) and the flop order from each scan input (``tte_scan_order.csv``) are traced on the final database, and the shift simulation of run clean2 passes through every chain of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ A last step corrects the model for the drivers and loads of the port constraints
 
 ``make check-model`` reads each model into that top (``tests/cases/model_top.v``), under the block's own port constraints, and compares the worst setup and hold slack of every port, clock and edge with flat timing of the final netlist and SPEF under the same constraints. The port delays count from the clock ports in both, because the model has no register pin to which a budget could refer. The check fails on any difference above 10 ps and on any path found in only one of the two. Paths that end on no register, the ends of a reset's max-delay bound under case analysis, cannot be carried by a model and are counted apart. ``make check-model-faults`` moves one setup value of ``afe_sample2[3]`` by 50 ps in a copy of the model, and the check must fail on it.
 
-The table gives the largest difference of model slack less flat slack in each port group (run clean1, third pass, at commit 02f3da7). ``func`` and ``shift`` agree to 0.1 ps.
+The table gives the largest difference of model slack less flat slack in each port group (run clean2, at commit 2d45c95). ``func`` and ``shift`` agree to 0.1 ps, and every mode and corner passes.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +191,16 @@ The table gives the largest difference of model slack less flat slack in each po
      - 0.2
      - 0.2
    * - ``reg_``
-     - 1.5
+     - 1.4
      - 0.4
    * - reset inputs
      - 1.6
      - 0.8
    * - ``scan_in``
-     - 22.2
-     - 8.4
+     - 1.0
+     - 0.7
 
-The check misses at the slow corner, on ``scan_in[11]``, and this stands open in ``signoff/pending``. The port nets of ``scan_in[8]``, ``[9]`` and ``[11]`` to ``[13]`` carry 0.16 to 0.42 pF over up to 2.4 mm, and a Liberty pin holds one capacitance and one check value per arc, so the slew that the driver gives at the far flop is not represented. Buffers at those pins would make the nets short, a layout change that has not been made on the signed database. Before the correction step the models missed by 15.3 ps at the core ports and 187.2 ps at ``scan_in[13]``.
+A model can match flat timing only where the port net is short. A Liberty pin holds one capacitance and one check value per arc, so the slew that the chip's driver gives at the end of a long port net is not represented. In release 1.0 the port nets of ``scan_in[8]``, ``[9]`` and ``[11]`` to ``[13]`` carried 0.16 to 0.42 pF over up to 2.4 mm to the first flop of their chains, and the models missed by 22.2 ps at ``scan_in[11]`` at the slow corner. The ECO now buffers every input pin whose port net reaches a load more than 150 um away, which took 14 of the 16 scan inputs. Before the correction step the models of release 1.0 missed by 15.3 ps at the core ports and 187.2 ps at ``scan_in[13]``.
 
 The models leave out what a Liberty view of a block cannot hold. There is one check value per input arc, independent of the input slew. Each output's minimum delay uses its maximum-delay table, early-derated by the top. The clock-tree arcs that give the insertion delay carry no derate. No arc is given between clock domains, because the block times no path across them. Scan and test pins are timed only in the mode that uses them, and ``scan_en`` and ``test_mode`` are held by case analysis as in the constraints.
 
@@ -209,4 +209,4 @@ Abstract check
 
 ``make check-abstract`` reads the kit's technology LEF and ``tte.lef`` into a top of the block's size plus a 60 um ring, with ``tte`` placed as a macro and one top port on the die edge for each block pin. It checks that no pin or obstruction of the block lies in the keep-out, routes every signal pin from its top port by global and detailed routing, and joins every ``VDD`` and ``VSS`` strap from a TopMetal2 grid through ``add_pdn_connect`` alone.
 
-On the database of run clean1 the keep-out is free on every layer, all 314 signal pins route from their top ports without a violation, and all 29 ``VDD`` and 30 ``VSS`` straps are joined. ``make check-abstract-faults`` puts an obstruction into the keep-out and buries ``dec_valid`` in a copy of the LEF, and the check must report both.
+On the database of run clean2 the keep-out is free on every layer, all 314 signal pins route from their top ports without a violation, and all 29 ``VDD`` and 30 ``VSS`` straps are joined. ``make check-abstract-faults`` puts an obstruction into the keep-out and buries ``dec_valid`` in a copy of the LEF, and the check must report both.

@@ -25,3 +25,9 @@ Only the ``func`` model at the slow corner was written and checked, the corner a
 Sign-off, the other three models, the abstract check and the shift simulation were not run on the
 copy. Carrying the rule into the flow changes the ECO stage and so the released database, which
 then needs a clean ``make signoff`` of its own.
+
+Later on the same copy, the final database was streamed to GDS and passed ``signoff run
+signoff/tte.toml`` (30 checks, 1,113 s), and all four models and the abstract check passed, with
+the worst model difference at 1.6 ps (slow) and 0.8 ps (fast). Commit 2d45c95 then carried the rule
+into the flow, and run clean2 built that commit from a clean checkout: its ECO log equals this run's
+but for the run times, and its four model reports equal those of this copy line for line.

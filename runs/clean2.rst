@@ -1,0 +1,185 @@
+Run clean2: sign-off from a clean checkout with buffered input pins
+===================================================================
+
+Run clean2 is one ``make signoff THREADS=8`` in a fresh clone of commit 2d45c95 with an empty build
+folder. That commit carries the input-pin rule of run exp1 into the ECO: every input port whose net
+reaches a load more than 150 um from the pin gets a buffer beside the pin, and the buffer takes every
+load of the net, antenna diodes included. The run built every stage from synthesis to GDS in one
+piece, ran ``signoff run signoff/tte.toml`` (run signoff11) and every own script of that commit, the
+model and abstract checks of the hand-off views included, and ended with ``exit 0`` after
+9,215 s.
+
+Stage times
+-----------
+
+==============  ========  ==============  ========
+stage           time (s)  stage           time (s)
+==============  ========  ==============  ========
+synth           112       route_global    435
+floorplan       10        route_detail    1,797
+scan            2         eco_1           1,137
+pdn             14        eco_2           1,030
+place_global    491       eco_sizing_1    907
+place           40        eco_sizing_2    528
+scan_stitch     94        final           105
+cts             165       gds             11
+==============  ========  ==============  ========
+
+The stages took 6,878 s, the sign-off command 999 s (its last check's end) and the own scripts the
+rest. A sign-off
+run on a copy of the database of run exp1 shared the machine during placement, and the kit's extra
+DRC rules (below) ran beside the own scripts, so these times are longer than those of clean1 for the
+same work up to routing.
+
+The ECO's first round buffered 14 of the 16 scan inputs (``scan_in[2]`` to ``[15]``; ``scan_in[0]``
+and ``[1]`` lie within 150 um of their first flops) and no other input port, beside the 23 SRAM
+output pins that the rule for macro outputs had buffered since run route3. Every stage up to
+detailed routing has the inputs of clean1, and the routed database (``8_route.odb``) is the same file,
+byte for byte. The ECO log of clean2 equals that of run exp1, which started from clean1's routed
+database, but for its run times.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff: fourstate pass
+    signoff: scan-final pass
+    signoff: gray-slow pass
+    signoff: gray-fast pass
+    signoff: gray-faults pass
+    signoff: clocks-slow pass
+    signoff: clocks-fast pass
+    signoff: clock-faults pass
+    signoff: utilization pass
+    signoff: laneclock pass
+    signoff: model pass
+    signoff: model-faults pass
+    signoff: abstract pass
+    signoff: abstract-faults pass
+
+The lock check compared the project's copy of the locked limits through a link beside the clone.
+The record check passed, so every main figure lies within 2% of the record of run signoff5.
+
+Against clean1
+--------------
+
+=====================================  ==============  ==============
+figure                                 clean1          clean2
+=====================================  ==============  ==============
+setup, ``func``, slow                  +0.190 ns       +0.193 ns
+setup, ``shift``, slow                 +0.257 ns       +0.251 ns
+hold, both modes, fast                 +0.053 ns       +0.052 ns
+power, workload run                    84.0 mW         84.0 mW
+static IR drop                         1.8 mV (0.15%)  1.8 mV (0.15%)
+signal wire / vias                     4,204,131 um /  4,198,272 um /
+                                       518,126         518,170
+cell area                              1,207,917 um2   1,208,013 um2
+core clock insertion, slow             2.597 ns        2.609 ns
+model check, worst difference          -22.2 ps        -1.6 ps
+=====================================  ==============  ==============
+
+The new buffers shorten the long scan-input nets, so there is less signal wire than in clean1. The
+core clock's latest arrival moved by 12 ps. The ECO rounds resize cells and reroute the wires near
+each change, and this run does not isolate which change moved it.
+
+Margins
+-------
+
+Clock insertion delay and skew at the registers, extracted, with derates (``make own-clocks-slow``
+and ``own-clocks-fast``), against the limits of 2.7 ns and 0.6 ns (core) or 0.5 ns (lanes). The
+register clock has no limit.
+
+=========  ======  ==============  ===========  ==============  ===========
+clock      corner  insertion (ns)  margin (ns)  skew (ns)       margin (ns)
+=========  ======  ==============  ===========  ==============  ===========
+clk_core   slow    2.609           0.091        0.520           0.080
+clk_core   fast    1.163           1.537        0.238           0.362
+clk_lane0  slow    0.938           1.762        0.029           0.471
+clk_lane1  slow    0.952           1.748        0.040           0.460
+clk_lane2  slow    0.932           1.768        0.033           0.467
+clk_lane3  slow    0.938           1.762        0.034           0.466
+lanes      fast    at most 0.419   at least     at most 0.025   at least
+                                   2.281                        0.475
+clk_reg    slow    0.845           -            0.016           -
+clk_reg    fast    0.379           -            0.018           -
+=========  ======  ==============  ===========  ==============  ===========
+
+The worst path of each mode and corner in signoff11 (slack in ns)::
+
+    func  slow setup  +0.193  g_lane[1].u_lane.u_dfe.error_value[7] -> _241320_/GATE (clock gate enable)
+    func  fast hold   +0.052  g_lane[0].u_lane.u_dfe.first_table[85] -> g_lane[1].u_lane.u_ted.previous_level[0]/SCD
+    func  fast setup  +2.598  bc_tx_ready -> u_tap_transfer.word[1]
+    func  slow hold   +0.161  g_lane[3].u_lane.u_dfe.first_table[88] -> u_reg_bridge.response_data[29]/SCD
+    shift slow setup  +0.251  rst_core_n -> u_tap_transfer.taps[56]/RESET_B (6.0 ns bound on the reset)
+    shift fast hold   +0.052  g_lane[0].u_lane.u_dfe.first_table[85] -> g_lane[1].u_lane.u_ted.previous_level[0]/SCD
+    shift fast setup  +3.873  rst_core_n -> u_tap_transfer.taps[56]/RESET_B
+    shift slow hold   +0.161  g_lane[3].u_lane.u_dfe.first_table[88] -> u_reg_bridge.response_data[29]/SCD
+
+The core clock's insertion delay keeps the least margin of any target, 0.091 ns.
+
+Gray pointer buses
+------------------
+
+``make own-gray-slow`` and ``own-gray-fast`` in clean2, on the extracted database with propagated
+clocks. Delay is launch to capture without clock latency, spread the latest late arrival at the six
+first-stage D pins less the earliest early arrival, and the margins are to 6.0 ns and 1.0 ns. ::
+
+    slow corner
+    bus            bits launch    capture    delay_min  delay_max   spread delay_margin spread_margin  result
+    lane0_wr_gray     6 clk_lane0 clk_core       0.415      0.491    0.205        5.509         0.795  pass
+    lane0_rd_gray     6 clk_core  clk_lane0      0.352      0.468    0.379        5.532         0.621  pass
+    lane1_wr_gray     6 clk_lane1 clk_core       0.392      0.484    0.218        5.516         0.782  pass
+    lane1_rd_gray     6 clk_core  clk_lane1      0.335      0.497    0.425        5.503         0.575  pass
+    lane2_wr_gray     6 clk_lane2 clk_core       0.403      0.477    0.199        5.523         0.801  pass
+    lane2_rd_gray     6 clk_core  clk_lane2      0.346      0.453    0.371        5.547         0.629  pass
+    lane3_wr_gray     6 clk_lane3 clk_core       0.430      0.484    0.183        5.516         0.817  pass
+    lane3_rd_gray     6 clk_core  clk_lane3      0.342      0.474    0.395        5.526         0.605  pass
+
+    fast corner
+    lane0_wr_gray     6 clk_lane0 clk_core       0.171      0.204    0.089        5.796         0.911  pass
+    lane0_rd_gray     6 clk_core  clk_lane0      0.146      0.197    0.169        5.803         0.831  pass
+    lane1_wr_gray     6 clk_lane1 clk_core       0.164      0.202    0.092        5.798         0.908  pass
+    lane1_rd_gray     6 clk_core  clk_lane1      0.141      0.207    0.185        5.793         0.815  pass
+    lane2_wr_gray     6 clk_lane2 clk_core       0.167      0.200    0.088        5.800         0.912  pass
+    lane2_rd_gray     6 clk_core  clk_lane2      0.145      0.193    0.168        5.807         0.832  pass
+    lane3_wr_gray     6 clk_lane3 clk_core       0.175      0.198    0.077        5.802         0.923  pass
+    lane3_rd_gray     6 clk_core  clk_lane3      0.143      0.199    0.175        5.801         0.825  pass
+
+The planted faults (a bus launched late, one bit missing, one bus unmeasured) were all caught.
+
+Lane-clock simulation
+---------------------
+
+``make own-laneclock`` in clean2 runs on the RTL, which has not changed since run clean1, and ended
+with ``LANECLOCK PASS`` and the same tables as there: fills held within one entry on every lane, no
+overflow or underflow, every block aligned, and the lane 1 phase step of 0.625 ns back within
+4/256 UI after 214 symbols. The tables are in the record of run clean1 under Lane-clock simulation.
+
+Hand-off checks
+---------------
+
+The model check (``make check-model``), model slack less flat slack, worst port::
+
+    func_slow:  worst difference -1.6 ps (rst_lane3_n rise clk_lane3 setup), 0 unmatched, limit 10 ps: PASS
+    func_fast:  worst difference -0.8 ps (rst_lane3_n rise clk_lane3 setup), 0 unmatched, limit 10 ps: PASS
+    shift_slow: worst difference -1.6 ps (rst_lane3_n rise clk_core setup), 0 unmatched, limit 10 ps: PASS
+    shift_fast: worst difference -0.8 ps (rst_lane3_n rise clk_lane3 setup), 0 unmatched, limit 10 ps: PASS
+
+The scan inputs now differ by at most 1.0 ps (slow) and 0.7 ps (fast), against 22.2 ps and 8.4 ps in
+clean1. The reports of all four equal those of the copy of run exp1, line for line. The planted
+fault, one setup value of ``afe_sample2[3]`` moved by 50 ps, was caught at -50.4 ps. The abstract
+check passed::
+
+    keepout: free on every layer
+    route: all 314 signal pins routed from the top ports, no violations
+    supply: all 29 VDD straps joined from TopMetal2
+    supply: all 30 VSS straps joined from TopMetal2
+    ABSTRACT PASS
+
+and caught both of its planted faults (an obstruction in the keep-out and a buried ``dec_valid``).
+
+The shift simulation on the final netlist (``make own-scan-final``) shifted a pattern through each
+of the 16 chains (546, 545 x 4, 546, 545 x 5, 295 x 4 and 87 flops) and rejected its two broken copies. The
+four-state reset simulation passed and rejected its early-release case.

@@ -6,37 +6,37 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is the database that `make` builds from commit `02f3da7`, handed over with the views of `make views`. Run clean1 built it with one `make signoff THREADS=8` from a clean checkout of commit `ec4538b` in 7,198 s, and every stage, the sign-off command and every own script of that commit passed, so the block was signed off there. Later commits changed no stage input, and the same database gave **SIGNOFF PASS** again at `02f3da7` (run signoff9, 30 checks, the lock check included) and with the release bars (run signoff10). The kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS and found no marker.
+Release 1.1 (tag `v1.1`) is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars and the kit's extra DRC rules, which the release bars leave out at this size, have not yet run on this database.
 
-One own script misses at `02f3da7`, so release 1.0 is not signed off in full. The model check of the hand-off views, added for the hand-off, finds the timing models within 1.6 ps of flat timing at every port except five scan inputs with long port nets, where they differ by up to 22.2 ps at the slow corner against a bound of 10 ps. Three model writers were tried. The remedy is a buffer at each of those pins: run exp1, on a copy of the build with that rule added to the ECO, brought the slow `func` model within 1.6 ps, but it changes the released database and has not been carried into the flow. The miss stands in `signoff/pending` and in the integration notes (Hand-off views, Timing models).
+Release 1.0 (tag `v1.0`, database of commit `02f3da7`, run clean1) passed sign-off but missed the model check at five scan inputs with long port nets, by up to 22.2 ps against 10 ps. Release 1.1 differs from it only in the ECO, which now buffers every input pin whose port net reaches a load more than 150 um away (14 of the 16 scan inputs); the models now lie within 1.6 ps of flat timing at every port, mode and corner. The RTL is the same.
 
-Figures come from the database of run clean1 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean1.rst` for this release).
+Figures come from the database of run clean2 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | WNS +0.190 ns (`func`), +0.257 ns (`shift`) | signoff9 |
-| hold, fast corner, both modes | met | WNS +0.053 ns | signoff9 |
-| core clock insertion / skew, slow corner | 2.7 ns / 0.6 ns | 2.597 ns / 0.522 ns, margins 0.103 / 0.078 ns (fast corner 1.159 / 0.239 ns) | clean1, `own-clocks-slow` |
-| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.952 ns / 0.040 ns | clean1, `own-clocks-slow` |
-| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.497 ns, spread at most 0.424 ns (slow); 0.207 and 0.185 ns (fast) | clean1, `own-gray-slow`, `own-gray-fast` |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) on the worse rail at 84.0 mW | signoff9 |
-| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff9 |
-| utilization after scan replacement, core less keep-out | 53% at the start | 52.8% | clean1, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | no marker (590 rules; 862 with the extra rules), no open, short or antenna violation; LVS matches | signoff9, drc-full |
-| scan chains | 16, one domain each, shift through every chain | 16 chains, 7,264 flops, shift passes on the final netlist | clean1, `own-scan-final` |
-| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff9 bench |
-| lane-clock simulation, 40,000 core cycles | no over- or underflow, lanes aligned | passes | clean1, `own-laneclock` |
-| four-state reset simulation | no unknown control output after reset | passes | clean1, `own-fourstate` |
-| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.5% of branches | signoff9 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | signoff9 |
-| timing models against flat timing | 10 ps | 1.6 ps, but 22.2 ps at five scan inputs (open) | clean1, `check-model` at `02f3da7` |
-| abstract in a small top | keep-out free, every pin reached | 314 signal pins routed, 59 supply straps joined | clean1, `check-abstract` |
-| power, workload run | no limit | 84.0 mW, of which 33.4 mW in the clock network | signoff9 |
-| size | about 35,000 cells | 65,207 logic cells at FFE_TAPS = 3 | signoff9 size |
+| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | WNS +0.193 ns (`func`), +0.251 ns (`shift`) | signoff11 |
+| hold, fast corner, both modes | met | WNS +0.052 ns | signoff11 |
+| core clock insertion / skew, slow corner | 2.7 ns / 0.6 ns | 2.609 ns / 0.520 ns, margins 0.091 / 0.080 ns (fast corner 1.163 / 0.238 ns) | clean2, `own-clocks-slow` |
+| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.952 ns / 0.040 ns | clean2, `own-clocks-slow` |
+| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.497 ns, spread at most 0.425 ns (slow); 0.207 and 0.185 ns (fast) | clean2, `own-gray-slow`, `own-gray-fast` |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) on the worse rail at 84.0 mW | signoff11 |
+| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff11 |
+| utilization after scan replacement, core less keep-out | 53% at the start | 52.8% | clean2, `own-utilization` |
+| DRC, LVS, routing, antennas | clean | no marker (590 rules; the extra rules not yet run on this GDS), no open, short or antenna violation; LVS matches | signoff11 |
+| scan chains | 16, one domain each, shift through every chain | 16 chains, 7,264 flops, shift passes on the final netlist | clean2, `own-scan-final` |
+| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff11 bench |
+| lane-clock simulation, 40,000 core cycles | no over- or underflow, lanes aligned | passes | clean2, `own-laneclock` |
+| four-state reset simulation | no unknown control output after reset | passes | clean2, `own-fourstate` |
+| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.5% of branches | signoff11 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 and 20 of 20 caught | signoff11 |
+| timing models against flat timing | 10 ps | at most 1.6 ps (slow), 0.8 ps (fast), both modes | clean2, `check-model` |
+| abstract in a small top | keep-out free, every pin reached | 314 signal pins routed, 59 supply straps joined | clean2, `check-abstract` |
+| power, workload run | no limit | 84.0 mW, of which 33.4 mW in the clock network | signoff11 |
+| size | about 35,000 cells | 65,207 logic cells at FFE_TAPS = 3 | signoff11 size |
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: the timing-model miss at five scan inputs above, and two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The core clock's insertion delay of 2.597 ns leaves 0.103 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
+Open items: two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
 
 ### Outline
 
