@@ -152,10 +152,29 @@ The planted faults (a bus launched late, one bit missing, one bus unmeasured) we
 Lane-clock simulation
 ---------------------
 
-``make own-laneclock`` in clean2 runs on the RTL, which has not changed since run clean1, and ended
-with ``LANECLOCK PASS`` and the same tables as there: fills held within one entry on every lane, no
-overflow or underflow, every block aligned, and the lane 1 phase step of 0.625 ns back within
-4/256 UI after 214 symbols. The tables are in the record of run clean1 under Lane-clock simulation.
+``make own-laneclock`` in clean2, on the RTL (unchanged since run clean1), 40,000 core cycles in data
+mode from 61.2 us, with a 0.625 ns phase step on lane 1 at edge 22,120. Fill is in buffer entries. ::
+
+    lane  ppm   skew (UI)  fill min  fill max  overflow  underflow attempts  rotator steps (expected)
+    0     -200   0.30      16        17        0         0                   410 (410)
+    1      -70   7.55       9        10        0         0                   146 (143)
+    2       90  16.20       0         1        0         0                   184 (184)
+    3      200   4.80      12        13        0         0                   409 (410)
+
+    lane  tags exact/early/late/missing  misaligned words  aligned blocks  symbol errors (first 8 / step / other)
+    0     410/0/0/0                      0                 31 of 31        0 / 0 / 0
+    1     146/0/0/0                      0                 31 of 31        0 / 18 / 0
+    2     184/0/0/0                      0                 31 of 31        0 / 0 / 0
+    3     409/0/0/0                      0                 31 of 31        0 / 0 / 0
+
+    Lane 1 clock phase step of 0.625 ns (16.0/256 UI) at edge 22120: peak phase error 16.6/256 UI,
+    back within 4/256 UI after 214 symbols.
+    STATUS 0000001d: state 13, lane down 0000, overflow 0000, training failures 0.
+
+The mirrored case (lanes at +200, -200, +130 and -20 ppm) held fills of 3 to 4, 15 to 16, 12 to 13
+and 0 to 1 with no overflow or underflow, and the two broken cases (a dropped edge and a lane offset
+beyond the buffer) were rejected. The run ends with ``LANECLOCK PASS``, with the same tables as in
+clean1.
 
 Hand-off checks
 ---------------
@@ -183,3 +202,16 @@ and caught both of its planted faults (an obstruction in the keep-out and a buri
 The shift simulation on the final netlist (``make own-scan-final``) shifted a pattern through each
 of the 16 chains (546, 545 x 4, 546, 545 x 5, 295 x 4 and 87 flops) and rejected its two broken copies. The
 four-state reset simulation passed and rejected its early-release case.
+
+Record and release runs
+-----------------------
+
+Run signoff12 ran ``signoff run signoff/tte.toml --record`` on the same database at commit a65da66,
+in 1,325 s, and wrote its figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check does not apply to the run that writes the record. Against the record of run
+signoff5 the setup slack moved from 0.1899 to 0.1926 ns, hold from 0.0528 to 0.0523 ns, power from
+84.003 to 84.006 mW, cell area from 1,207,920 to 1,208,010 um2 and signal wire from 4,204,130 to
+4,198,270 um.
