@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um. It was derived from 53% utilization of the cell area after scan replacement and is fixed in the floorplan script since RTL freeze, so the outline in the delivered LEF is the one that counts. Figures below come from release 1.1: run clean2, which ``make signoff`` built in one piece from a clean checkout, and its sign-off run signoff11.
+Jatropha-TTE is delivered as one hard macro, ``tte``, for the receiver chip in IHP SG13G2. The outline is a 3:2 rectangle, a die of 2,256.96 x 1,504.44 um with its core from (10.08, 11.34) to (2,246.88, 1,493.10) um. It was derived from 53% utilization of the cell area after scan replacement and is fixed in the floorplan script since RTL freeze, so the outline in the delivered LEF is the one that counts. Figures below come from release 1.1: run clean2, which ``make signoff`` built in one piece from a clean checkout, its sign-off run signoff11 and the release run signoff13 on the same database.
 
 Placement in the chip
 =====================

@@ -215,3 +215,27 @@ The record check does not apply to the run that writes the record. Against the r
 signoff5 the setup slack moved from 0.1899 to 0.1926 ns, hold from 0.0528 to 0.0523 ns, power from
 84.003 to 84.006 mW, cell area from 1,207,920 to 1,208,010 um2 and signal wire from 4,204,130 to
 4,198,270 um.
+
+Run signoff13 ran ``signoff run signoff/tte.toml --release`` on the same database at commit 4353de6,
+which holds that record, in 988 s::
+
+    SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release counts the main bench alone for mutants (28 of 30 and 20 of 20 caught, survivors 12 and
+26), compared every main figure with the new record, and leaves out the kit's extra DRC rules at
+this size, which ran on their own below.
+
+Extra DRC rules
+---------------
+
+``make drc-full`` ran sign-off's DRC check once on the final GDS of clean2 with the kit's extra rules
+switched on in a copy of the configuration (``--only drc``, its own output folder), beside the own
+scripts and the record run. It took 3,312 s and ran 862 rules (540 back end, 41 front end, 9 wells,
+272 in six parts of the extra rules). ::
+
+    PASS  drc          3 of 3 items passed, 3312 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+No report of the deck holds a marker, so the GDS stands as streamed. The SRAM macros are the kit's
+layouts and are not checked inside, and density is not part of the check.

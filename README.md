@@ -6,11 +6,11 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars and the kit's extra DRC rules, which the release bars leave out at this size, have not yet run on this database.
+Release 1.1 (tag `v1.1`) is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars passed on the same database at commit `4353de6` (run signoff13, `SIGNOFF PASS tte: 30 passed`), and the kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS (862 rules, no marker).
 
 Release 1.0 (tag `v1.0`, database of commit `02f3da7`, run clean1) passed sign-off but missed the model check at five scan inputs with long port nets, by up to 22.2 ps against 10 ps. Release 1.1 differs from it only in the ECO, which now buffers every input pin whose port net reaches a load more than 150 um away (14 of the 16 scan inputs); the models now lie within 1.6 ps of flat timing at every port, mode and corner. The RTL is the same.
 
-Figures come from the database of run clean2 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release).
+Figures come from the database of run clean2 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures come from the database of run clean2 and name their run. The runs are re
 | static IR drop | 3% per rail | 0.15% (1.8 mV) on the worse rail at 84.0 mW | signoff11 |
 | die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff11 |
 | utilization after scan replacement, core less keep-out | 53% at the start | 52.8% | clean2, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | no marker (590 rules; the extra rules not yet run on this GDS), no open, short or antenna violation; LVS matches | signoff11 |
+| DRC, LVS, routing, antennas | clean | no marker (590 rules; 862 with the extra rules), no open, short or antenna violation; LVS matches | signoff11, signoff13, drc-full |
 | scan chains | 16, one domain each, shift through every chain | 16 chains, 7,264 flops, shift passes on the final netlist | clean2, `own-scan-final` |
 | throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff11 bench |
 | lane-clock simulation, 40,000 core cycles | no over- or underflow, lanes aligned | passes | clean2, `own-laneclock` |
@@ -36,7 +36,7 @@ Figures come from the database of run clean2 and name their run. The runs are re
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
+Open items: two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. Its open items also list a hazard that no test reaches (a stale `capture_done` from a capture cut short by a lane reset, which the reset values of the counted phases exclude) and the deskew of line skews near 20 symbols, which only unit benches cover. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
 
 ### Outline
 
