@@ -2,7 +2,7 @@
 Back channel
 ============
 
-The back channel carries requests from the receiver to the far-end transmitter and brings back one answer for each. The tap transfer (``tte_tap_transfer``) builds every message in the message memory, sends it word by word on ``bc_tx`` and waits for the matching response on ``bc_rx``. One message is outstanding at a time. A message is resent from the memory after a NACK or a time-out, and it fails when its resends are used up. The CRC is computed by ``tte_crc16`` while the message is written. The sequencer decides which message is sent and when, and it is the only user of the ``send`` input. The unit runs on ``clk_core`` and is reset by the core reset.
+The back channel carries requests from the receiver to the far-end transmitter and brings back one answer for each. The tap transfer (``tte_tap_transfer``) builds every message in the message memory, sends it word by word on ``bc_tx`` and waits for the matching response on ``bc_rx``. One message is outstanding at a time. A message is resent from the memory after a NACK or a time-out, and it fails when its resends are used up. The CRC is computed by ``tte_crc16`` while the message is written, and every response carries a check field of its own that the unit verifies before it takes the response. The sequencer decides which message is sent and when, and it is the only user of the ``send`` input. The unit runs on ``clk_core`` and is reset by the core reset.
 
 Ports
 =====
@@ -39,6 +39,10 @@ Ports
      - in
      - 16, 4
      - ``MSG_CONTROL`` fields. They are read while a message runs, so a change acts on the next decision.
+   * - ``check_disable``
+     - in
+     - 1
+     - ``MSG_CONTROL`` [24]. With 1 the check field of a response is ignored.
    * - ``bc_tx_data``, ``bc_tx_valid``, ``bc_tx_ready``
      - out, out, in
      - 32, 1, 1
@@ -51,6 +55,10 @@ Ports
      - out
      - 32
      - Saturating counters, shown as ``MSG_STATUS``.
+   * - ``check_failures``
+     - out
+     - 8
+     - Saturating count of responses that failed the check, shown as ``MSG_CHECK``.
    * - ``host_req``, ``host_addr``, ``host_ack``, ``host_rdata``
      - in, in, out, out
      - 1, 8, 1, 32
@@ -73,7 +81,7 @@ Normal operation
 
 The ``send`` cycle is cycle 0. In cycles 1 to 4 the unit writes the header, the two payload words (zero for a message without payload) and the CRC word into the message memory, and the CRC is taken over the header and the real payload words as they are written. It then reads each word that belongs on the wire and loads it into the ``bc_tx_data`` register two cycles after the read. The header is offered in cycle 8, and every further word is offered four cycles after the previous one has moved. With ``bc_tx_ready`` high, the CRC word of a 2-word message moves at the end of cycle 12 and that of a 4-word message at the end of cycle 20.
 
-A response is registered at the port and compared in the cycle after it moves. It matches the message when the code is 8 or 9 and its lane, sequence number and type are those of the message. A matching ACK ends the message: ``done`` is high in the second cycle after the ACK moved, with ``ok`` set.
+A response is registered at the port and checked and compared in the cycle after it moves. It matches the message when its check field is correct, the code is 8 or 9, and its lane, sequence number and type are those of the message. A matching ACK ends the message: ``done`` is high in the second cycle after the ACK moved, with ``ok`` set.
 
 Resend, time-out and failure
 ----------------------------
@@ -87,7 +95,7 @@ A copy that has started is always sent to its CRC word. A matching ACK that arri
 Dropped responses
 -----------------
 
-A response that does not match the outstanding message, a response with a code other than 8 or 9, and a response that arrives with no message outstanding are dropped and counted in ``MSG_STATUS`` [31:24]. The four counters of ``MSG_STATUS`` are listed in the chapter Interface under Register map.
+A response that does not match the outstanding message, a response with a code other than 8 or 9, a response whose check field is wrong, and a response that arrives with no message outstanding are dropped and counted in ``MSG_STATUS`` [31:24]. A response whose check field is wrong is also counted in ``MSG_CHECK``, in whatever state the unit is. Both counters saturate at 255 on their own. A dropped response leaves the time-out running, so the copy is resent when no matching response follows in time. The counters are listed in the chapter Interface under Register map.
 
 Stale responses
 ---------------
@@ -98,6 +106,53 @@ Resets
 ------
 
 A core reset clears the unit at once. ``bc_tx_valid`` falls even in the middle of a message, the counters clear, and the next message after the reset carries sequence number 0. A ``send`` in the first cycle after the reset is taken. ``bc_rx_ready`` is a register that is cleared by the reset and set at the end of the first core cycle after it, so that the north output is driven from a flop and not from the reset tree. Its timing at the port is given in the chapter Interface under Resets.
+
+Response check
+==============
+
+The far end computes the check field of every response over its bits [31:12], and the unit computes it again over the registered bits and compares the two. The definition and an example are given in the chapter Interface under Responses from the far end. The check and the compare are made in the same cycle as the match of code, lane, sequence number and type, so the check adds no cycle and ``done`` still comes two cycles after the ACK moved. A response that fails the check matches nothing. It is dropped, and the copy times out and is resent as after a lost response.
+
+Choice of the code
+------------------
+
+The polynomial and the initial value are chosen together for two properties:
+
+* Any two valid response words differ in at least 4 bits, so no error of up to three bits turns one response into another.
+* No valid response word of release 1.1 passes the check. These are the 6,144 words with code 8 or 9, lane 0 to 3, sequence number 0 to 255, type 1 to 3 and zeros in [11:0].
+
+Both are shown by enumerating all 2^20 payloads. The check is affine in the payload. It is the XOR of a term set by the initial value alone and a linear function of the payload, the check that the payload gives with initial value 0. The difference of two response words is therefore the word that the difference of their payloads gives with initial value 0, and the minimum distance is the least weight of such a word over the nonzero payloads. A release 1.1 word passes when its check is zero, which is when the linear part for its payload equals the term of the initial value.
+
+With the polynomial 0x391 and the initial value 0xFFF the minimum distance is 6, so every error of up to five bits is detected, and no release 1.1 word passes. Under 0x391 the linear part takes 1,024 values over the 6,144 payloads of release 1.1, which leaves 3,072 initial values that reject every such word, 0xFFF among them. The standard CRC-12 polynomial 0x80F reaches distance 4, but its linear part takes all 4,096 values over those payloads, so some release 1.1 word passes with every initial value. With 0xFFF these are 0x80403000 and 0x82C12000.
+
+Response-code check
+-------------------
+
+``model/tte_model/response_check.py`` computes the check of every payload with NumPy, building the table from the serial CRC of each single payload bit, and compares 4,119 payloads of the table with the serial CRC. It prints the example, the minimum distance and the number of release 1.1 words that pass. It exits with 1 when the distance is below 4, when a release 1.1 word passes, when the table differs from the serial CRC, or when the specified code gives another example word than 0x80001767. The options ``--poly`` and ``--init`` choose another code. A run takes about one second.
+
+``make check-response-code`` runs the script on the specified code. ``make check-response-code-faults`` runs ``model/tte_model/response_check_faults.py`` on the weak codes of ``tests/cases/response_check_faults.txt``. It passes only when the specified code passes, the polynomial 0x009 fails on its distance, and 0x80F fails on release 1.1 words and names 0x80403000 and 0x82C12000. A run that does not end within 60 s counts as failed.
+
+The results below are those of both targets at commit 8ed89ef, with the initial value 0xFFF throughout. In the specified code every word has 487 others at distance 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 36
+
+   * - Polynomial
+     - Minimum distance
+     - Release 1.1 words passing
+     - Result
+   * - 0x391
+     - 6
+     - 0 of 6,144
+     - pass, example word 0x80001767
+   * - 0x009
+     - 3
+     - 0
+     - fail on the distance
+   * - 0x80F
+     - 4
+     - 2 (0x80403000, 0x82C12000)
+     - fail on release 1.1 words
 
 Message memory
 ==============
@@ -161,7 +216,7 @@ The model is taken at the smallest size at which messages collide: two lanes, a 
    * - deadlock
      - From every state, data mode can be reached (liveness), and no state is stuck.
 
-The model leaves out reordering on a link, corrupted responses (a response carries no check bits, so the model assumes that it arrives intact or not at all), the word-level framing of a message (including a message cut by a core reset), cycle timing, the counters and the message memory. These are covered by the unit testbench.
+The model leaves out reordering on a link, the word-level framing of a message (including a message cut by a core reset), cycle timing, the counters and the message memory. These are covered by the unit testbench. The model has no corrupted response either. A response with up to five bit errors fails its check and is dropped, so it is a lost response, which the model's links already produce. Release 1.1 had no check field, and the model then rested on the assumption that a response arrives intact or not at all. The model did not change with the check field.
 
 Results
 -------
@@ -243,11 +298,13 @@ All twelve tests pass, and the copy without the sequence check fails ``stale`` a
 Known limits
 ============
 
-The response word carries no check bits. A single bit error in bit 28 turns a NACK into an ACK, and the block then counts a rejected ``TAPS`` message as delivered, so that lane runs with the far end's previous precoder taps. A bit error in the lane, type or sequence fields only makes the response match nothing, and the copy times out. The protocol model assumes that a response arrives intact or not at all. Closing this needs a check field in the response, which is a change of the response format at both ends.
+In release 1.1 a response carries no check field, and a single bit error in bit 28 turns a NACK into an ACK. The block then counts a rejected ``TAPS`` message as delivered, and that lane runs with the far end's previous precoder taps with no error reported. The check field of release 1.2 closes this. A response with up to five bit errors always fails the check and is dropped, so it is treated as a lost response. The copy times out and is resent, and ``MSG_CHECK`` counts the event. Six or more bit errors are detected with a probability of about 1 - 2^-12, and a corrupted word that passes the check is taken only if it also matches the outstanding message. With ``MSG_CONTROL.check_disable`` at 1 the weakness of release 1.1 returns.
 
 Implementation
 ==============
 
 ``tte_crc16`` advances its 16-bit register by one 32-bit word per cycle. Each next-state bit is one XOR tree over the 48 bits of the old register and the word. The trees are computed at elaboration by running the 32 serial steps on bit masks, so that no chain of 32 steps is built. ``clear`` starts a new CRC from 0xFFFF, and with ``enable`` in the same cycle the word goes into the new CRC.
 
-Synthesised with Yosys (``read_slang``, mapped by ABC to the slow-corner library), the tap transfer with the CRC and the wrapper's read-data register has 1,136 cells, of which 251 are flip-flops. The 64 flip-flops that keep the taps from the ``send`` cycle to the build are the largest item, because ``taps_q`` is only valid in that cycle. The response inputs and ``bc_tx_data`` are registered at the port, so the 4.0 ns budgets of the north ports see one register each and no logic.
+The check is a function of the registered bits [31:12] that runs the 20 serial steps of the CRC at elaboration, so synthesis builds a fixed XOR for each check bit. Each check bit is the XOR of 7 to 13 payload bits, inverted where the initial value sets it. With the received bit each compare is an XOR tree of at most 14 inputs, four levels of XOR2, and the 12 results meet in one AND. This is estimated at about 2 ns at the slow corner ahead of the existing match, within one core cycle.
+
+In release 1.1, synthesised with Yosys (``read_slang``, mapped by ABC to the slow-corner library), the tap transfer with the CRC and the wrapper's read-data register has 1,136 cells, of which 251 are flip-flops. The 64 flip-flops that keep the taps from the ``send`` cycle to the build are the largest item, because ``taps_q`` is only valid in that cycle. All 32 response inputs and ``bc_tx_data`` are registered at the port, so the 4.0 ns budgets of the north ports see one register each and no logic. Release 1.1 registered only bits [31:12] of a response, and release 1.2 adds the 12 port flops of the check field.

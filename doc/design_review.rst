@@ -2,7 +2,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by readers who had only the requirements and the plan. Every finding is a fault shown with a concrete case. Findings R1 to R8 come from the first review and S1 to S4 from a second one. The fix column gives the design as built, which in R1, R2 and R7 differs from the fix first written into the plan.
+The architecture plan was reviewed before design work by readers who had only the requirements and the plan. Every finding is a fault shown with a concrete case. Findings R1 to R8 come from the first review and S1 to S4 from a second one. Findings E1 to E4 come from the review of ECO 1 and are given under ECO 1. The fix column gives the design as built, which in R1, R2 and R7 differs from the fix first written into the plan.
 
 Bench runs are named by their ``+test=`` list. The deskew runs differ in frame period P, so P is given with them. Unit benches are named by their script, and the flow's checks by their script.
 
@@ -95,3 +95,42 @@ Open items
 R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
 The analysis of survivor 26 shows a hazard that no test has reached. The sequencer takes a window's ``capture_done`` in any cycle of CAPTURE, so a late done pulse from a capture that a lane reset cut short would end the next capture early if it came in the cycle in which that capture is armed. It needs the pops counted between the two captures to be fewer than the rest of the cut capture of 512 pops, which the reset values of the counted phases exclude. Whether the two back-channel exchanges of a new attempt exclude it with the shortest settings has not been shown.
+
+ECO 1
+=====
+
+ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapter Back channel, Response check). It changes the architecture, so its plan was reviewed in the same way before the change was made, by a reader who had only the requirements and the plan. The fix column gives the design of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Synthesis gates every group of eight or more flops that share an enable, and the sequence number, ``ok`` and the back-channel counters are clocked through such gates. A cone copy that stops at D pins leaves the gate enables on the old logic. A NACK with bit 28 flipped then fails the check at the D pins while the gate still opens on the old ACK match, so the sequence number moves without ``done``, the resend reads the wrong message slot with a good CRC, nothing is counted, and equivalence fails. A new counter behind a gate of its own would also change the frozen clock tree, whose core skew of 0.520 ns lies 0.08 ns inside its limit.
+     - high
+     - The cone copy takes the enable pin of every clock gate as an endpoint beside every D pin and patches the enable logic in place, keeping the gate cell and its clock net. New flops are not clock-gated, and their enables are multiplexers. Equivalence of the patched database against the patched RTL is proved before routing.
+     - bench case ``nack_bit28`` in the top-level bench and in the unit bench of the tap transfer, the equivalence proof of the patched database against the patched RTL before routing, and sign-off's equivalence check on the database of release 1.2
+   * - E2
+     - The plan first made ``MSG_CONTROL`` [24] an enable of the check with reset value 1. Bits [31:24] are reserved in release 1.1, so software of release 1.1 writes 0 there (0x00231388, for example) and turns the check off without notice, and the reset value of the register changes.
+     - medium
+     - Bit 24 is check_disable with reset value 0. The reset value stays 0x002307D0, and a write in the layout of release 1.1 keeps the check on.
+     - bench case ``legacy_write`` (a write of a release 1.1 value leaves the check on)
+   * - E3
+     - Release 1.1 registers only bits [31:12] of a response at the port. The plan took bits [11:0] as registered already and counted 9 new flops. The 12 pins gain a load and setup and hold arcs that the chip top has never timed, and a top that ties them off, as release 1.1 allowed, fails every response.
+     - medium
+     - 12 port flops for bits [11:0] at the north pins, listed as added cells in the ECO's sign-off configuration, which no longer allows ``bc_rx_data[11:0]`` to be unread. New views go with the release, and the chapter Integration notes states that the top must drive the 12 pins.
+     - the 12 port flops listed as added cells in the frozen check of the ECO's sign-off configuration, the model check on the views of release 1.2, and the top-level bench, whose far end sends the check field
+   * - E4
+     - The check is affine in the payload, so an initial value other than zero does not by itself reject the format of release 1.1. With the standard polynomial 0x80F and the initial value 0xFFF, the release 1.1 words 0x80403000 and 0x82C12000 carry a correct check of zero. With 0x80F every initial value lets some release 1.1 word pass.
+     - low
+     - The polynomial 0x391 and the initial value 0xFFF, chosen together. The minimum distance is 6, and none of the 6,144 valid words of release 1.1 passes.
+     - the response-code script over all 2^20 payloads (``make check-response-code``, and ``make check-response-code-faults`` with 0x80F among the weak codes), and bench case ``legacy_far_end``
+
+The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
+
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The other covering items run on the ECO database of release 1.2.

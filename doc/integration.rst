@@ -39,7 +39,7 @@ The block is placed with the AFE to its west and the data-mode decoder to its ea
      - 117
      - ``clk_core`` and ``rst_core_n`` beside the keep-out, then the register, scan and test pins east of the south macro row
 
-Every signal pin sits on the die edge, and the LEF gives its exact place. Of the 136 data inputs, 12 are unread and load nothing, 102 load their pin with 2 to 10 fF, and the rest with at most 17 fF, except ``rst_lane0_n``, ``rst_lane2_n`` and ``rst_lane3_n`` with 27 to 31 fF. The clock ports load theirs with 53 to 72 fF, the wire up to the tree's first buffer. No input port net reaches a load more than 150 um from its pin: where the logic lies further in, the port meets a buffer beside the pin.
+Every signal pin sits on the die edge, and the LEF gives its exact place. Of the 136 data inputs of release 1.1, 12 (``bc_rx_data[11:0]``) are unread and load nothing, 102 load their pin with 2 to 10 fF, and the rest with at most 17 fF, except ``rst_lane0_n``, ``rst_lane2_n`` and ``rst_lane3_n`` with 27 to 31 fF. The clock ports load theirs with 53 to 72 fF, the wire up to the tree's first buffer. No input port net reaches a load more than 150 um from its pin: where the logic lies further in, the port meets a buffer beside the pin.
 
 Power
 =====
@@ -90,6 +90,13 @@ Port budgets
 The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.227 ns (run signoff11). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
 
 The AFE must apply a new rotator code with the latency stated in the chapter Interface, since the lane datapath takes the rotator step out of its phase at that point.
+
+Response check field
+====================
+
+Release 1.2 reads all 32 bits of ``bc_rx_data``. Bits [11:0] carry the check field of every response, as the chapter Interface specifies under Responses from the far end, and the chip top must drive them from the link together with bits [31:12]. Release 1.1 did not read them, so a top could tie them off. With release 1.2 such a top fails the check on every response, no message is acknowledged, and the link never reaches data mode unless software sets ``MSG_CONTROL.check_disable``.
+
+The 12 pins are registered at the port like bits [31:12], and the input budget of 4.0 ns applies to them as to the other back-channel inputs. Their pins keep the shape, layer and place of release 1.1, so the pins of the LEF do not change. Each of the 12 pins now loads its port net with the wire to its port flop and the flop's data pin. The timing models of release 1.2 carry setup and hold arcs for them against ``clk_core`` where release 1.1 had none, so a chip top that was timed with the models of release 1.1 must time these inputs again. The model check of the release 1.2 views compares these arcs with flat timing of the ECO database, as it does at every other port.
 
 Resets and modes
 ================

@@ -274,11 +274,15 @@ A response is one word.
    * - [15:12]
      - type of the message
    * - [11:0]
-     - zero
+     - check
 
-The block keeps one message outstanding (stop and wait). A response matches the outstanding message when its code is 8 or 9 and its type, lane and sequence number are equal to the message's. Bits [11:0] are not checked. A matching ACK completes the message. A matching NACK, or no matching response in time, makes the block send the message again. A response is in time when it moves at most ``MSG_CONTROL.timeout`` core cycles after the CRC word of the copy moved. Otherwise the copy times out, and the header of the resend is offered ``MSG_CONTROL.timeout`` + 5 cycles after the CRC word moved. After ``MSG_CONTROL.max_retry`` resends, the next NACK or time-out makes the message fail, which counts as one training failure. A message is thus sent at most ``max_retry`` + 1 times.
+The check is a CRC-12 over bits [31:12] with the polynomial 0x391 (x^12 + x^9 + x^8 + x^7 + x^4 + 1) and the initial value 0xFFF, taken most significant bit first, with no reflection and no final XOR. For example, the ACK of a ``TRAIN_REQ`` on lane 0 with sequence number 0 is 0x80001767, because the check of the 20 bits 0x80001 is 0x767.
 
-A copy that has started is always sent up to its CRC word. A matching ACK that arrives while a copy is being sent completes the message after that copy's CRC word has moved. A matching NACK in that phase is counted but starts no further resend. A response that matches nothing, or arrives with no message outstanding, is dropped and counted in ``MSG_STATUS``.
+The block keeps one message outstanding (stop and wait). A response matches the outstanding message when its check is correct, its code is 8 or 9, and its type, lane and sequence number are equal to the message's. A matching ACK completes the message. A matching NACK, or no matching response in time, makes the block send the message again. A response is in time when it moves at most ``MSG_CONTROL.timeout`` core cycles after the CRC word of the copy moved. Otherwise the copy times out, and the header of the resend is offered ``MSG_CONTROL.timeout`` + 5 cycles after the CRC word moved. After ``MSG_CONTROL.max_retry`` resends, the next NACK or time-out makes the message fail, which counts as one training failure. A message is thus sent at most ``max_retry`` + 1 times.
+
+A copy that has started is always sent up to its CRC word. A matching ACK that arrives while a copy is being sent completes the message after that copy's CRC word has moved. A matching NACK in that phase is counted but starts no further resend. A response that matches nothing, or arrives with no message outstanding, is dropped and counted in ``MSG_STATUS`` [31:24]. A response whose check is wrong is dropped in the same way, whatever its other fields hold, and is also counted in ``MSG_CHECK``. A dropped response does not stop the time-out, so the copy is resent unless a matching response follows in time.
+
+With ``MSG_CONTROL.check_disable`` at 1, bits [11:0] are ignored, every response is taken as having a correct check, and ``MSG_CHECK`` does not count.
 
 Far end
 -------
@@ -291,6 +295,8 @@ The testbench models the far end with the behaviour below, and the block depends
 
    * - Event
      - Far-end action
+   * - any response that it sends
+     - Carries the check of bits [31:12] in bits [11:0].
    * - its own reset
      - Sends PAM-2 training frames from then on.
    * - ``TRAIN_REQ``, good CRC
@@ -443,7 +449,7 @@ Addresses are 12-bit word addresses. Reserved addresses, and reserved bits of a 
    * - 0x009
      - ``MSG_CONTROL``
      - RW
-     - [15:0] timeout, [19:16] max_retry, [23:20] fail_limit
+     - [15:0] timeout, [19:16] max_retry, [23:20] fail_limit, [24] check_disable
      - 0x002307D0
    * - 0x00A
      - ``FFE_INIT``
@@ -480,7 +486,12 @@ Addresses are 12-bit word addresses. Reserved addresses, and reserved bits of a 
      - RO
      - [5:0] rotator code, [15:8] phase, [31:16] integrator
      - 0x00000000
-   * - 0x014 to 0x0FF
+   * - 0x014
+     - ``MSG_CHECK``
+     - RO
+     - [7:0] responses that failed the check
+     - 0x00000000
+   * - 0x015 to 0x0FF
      - reserved
      -
      -
@@ -511,7 +522,7 @@ Fields
    rot_rate is the least number of valid symbols between two rotator steps of one lane. rot_latency is the number of buffer entries between the synchronized write pointer and the first sample taken at a new code, as derived in the chapter Elastic buffers, deskew and training windows, under Rotator step tag.
 
 ``MSG_CONTROL``
-   timeout in core cycles, max_retry resends of one message, and fail_limit consecutive training failures after which the next attempt restores the last good snapshot and skips BLIND. A fail_limit of 0 disables the fallback.
+   timeout in core cycles, max_retry resends of one message, and fail_limit consecutive training failures after which the next attempt restores the last good snapshot and skips BLIND. A fail_limit of 0 disables the fallback. check_disable turns the response check off when it is 1 (see Responses from the far end). Its reset value is 0, and a write that leaves [31:24] at 0 keeps the check on.
 
 ``FFE_INIT``
    The main tap c0 loaded at the start of BLIND, and the pre-cursor tap c-1, which is held at this value during all adaptation. Both are 16-bit two's complement with 1.0 = 4096. The reset value 18725 suits a channel gain of 3.5 ADC codes per level unit.
@@ -519,8 +530,8 @@ Fields
 ``DESKEW``, ``FRAME_START01``, ``FRAME_START23``
    The withhold counts (0 to 20) applied by the last deskew, and each lane's frame start (0 to P - 1) found by the last correlation, as an index into that lane's window.
 
-``MSG_STATUS``
-   Counters of the back channel. Each saturates at 255 and clears only at a core reset.
+``MSG_STATUS``, ``MSG_CHECK``
+   Counters of the back channel. Each saturates at 255 and clears only at a core reset. ``MSG_CHECK`` counts every response whose check is wrong, also one that arrives with no message outstanding, and each of these is counted in the dropped responses of ``MSG_STATUS`` as well.
 
 ``LANE_STATUS`` N
    The rotator code on ``afe_rotN``, the interpolator phase (two's complement, 1/256 UI per LSB) and the loop integrator of lane N.
@@ -751,3 +762,12 @@ A message passes through building, sending, waiting for its response and, after 
      - No effect.
 
 A message in progress also runs to its end after a ``CONTROL.restart`` write or when ``CONTROL.enable`` is cleared.
+
+Release 1.1
+===========
+
+This chapter specifies release 1.2, which differs from release 1.1 only in the response check. In release 1.1 bits [11:0] of a response are zero and are not read, ``MSG_CONTROL`` [31:24] is reserved, and address 0x014 is reserved. With ``MSG_CONTROL.check_disable`` at 1, release 1.2 behaves at the back-channel ports exactly as release 1.1. Its registers then differ only in that ``MSG_CONTROL`` [24] reads 1 and ``MSG_CHECK`` keeps the count that it had reached.
+
+A far end of the release 1.1 format sends zeros in bits [11:0], and no valid response of that format has a correct check. With the check on, every response of such a far end is dropped and counted in ``MSG_CHECK``, every message fails after ``MSG_CONTROL.max_retry`` resends, and the link never reaches data mode. Software written for release 1.1 leaves ``MSG_CONTROL`` [31:24] at 0 and therefore runs release 1.2 with the check on.
+
+``ID`` reads 0x54544501 in both releases. Software can tell them apart by writing 1 to ``MSG_CONTROL`` [24] and reading it back, because release 1.1 reads 0 there.
