@@ -1,0 +1,140 @@
+source flow/setup.tcl
+read_db $build_dir/1_patch.odb
+read_constraints
+source flow/corner_rc.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set changed {}
+set names [open $build_dir/patch_nets.txt]
+foreach name [split [string trim [read $names]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of the patch is missing"
+  }
+  lappend changed $net
+}
+close $names
+puts "[llength $changed] nets changed by the patch"
+
+# The patch was made in another session, so the incremental router learns of each changed net by
+# a pin taken off it and put back.
+global_route -start_incremental
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# timing and slew of the copied logic
+# Every cell of release 1.1 away from the changed nets, and every net that the patch left alone, is
+# held with dont_touch, so the repairs can only size cells on the changed nets and buffer those nets,
+# which are routed again anyway. The added registers' port paths need hold delay, as the other
+# bits of the response register have.
+set held_insts {}
+set held_nets {}
+set added [dict create]
+set patch [open $report_dir/patch.txt]
+while {[gets $patch line] >= 0} {
+  if {[regexp {^removed cells} $line]} break
+  if {[regexp {^  (\S+) } $line -> name]} {
+    dict set added $name 1
+  }
+}
+close $patch
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    dict set added [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_insts $inst
+}
+set new_nets [dict create]
+foreach net $changed {
+  dict set new_nets $net 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+  set fresh 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $added [[$iterm getInst] getName]]} {
+      set fresh 0
+      break
+    }
+  }
+  if {$fresh && [llength [$net getBTerms]] == 0} continue
+  if {[dict exists $new_nets $net]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "[llength $held_insts] cells and [llength $held_nets] nets held"
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+foreach inst $held_insts {
+  if {![catch {$inst getName}]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net $held_nets {
+  if {![catch {$net getName}]} {
+    $net setDoNotTouch 0
+  }
+}
+
+# the repair buffers take free sites; every cell of release 1.1 is locked
+set start_cells [dict create]
+set listing [open $build_dir/database.txt]
+while {[gets $listing line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_cells [lindex $line 1] 1
+  }
+}
+close $listing
+set statuses {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} continue
+  dict set statuses $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
+global_route -end_incremental
+
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+detailed_route -output_drc $report_dir/8_route.drc.rpt -or_seed 42 -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $report_dir/8_route.drc.rpt -or_seed 42 -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $report_dir/8_route.antenna.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the patch"
+}
+write_db $build_dir/8_route.odb
