@@ -9,7 +9,8 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-ci_parts := signoff-checks units docs laneclock fourstate flow early check-floorplan check-floorplan-faults check-gray-faults
+ci_parts := signoff-checks units docs laneclock fourstate flow early check-floorplan check-floorplan-faults check-gray-faults \
+            eco1-checks eco1-units eco1-response-code eco1-frozen-cases
 
 export BUILD_DIR DIE_AREA
 orfs_work := $(abspath $(BUILD_DIR))/orfs
@@ -194,6 +195,14 @@ ci-signoff-checks:
 	$(SIGNOFF) run signoff/tte.toml --only $(CI_SIGNOFF_CHECKS)
 
 ci-flow: place-global
+
+# ECO 1 in CI: the patched copy's lock, design and bench checks, its unit benches, the response
+# code, and the new bench cases against the frozen RTL
+ci-eco1-checks: $(ECO1_DIR)/design.json
+	$(SIGNOFF) run signoff/tte_eco1.toml --only lock,design,bench
+ci-eco1-units: eco1-own-units
+ci-eco1-response-code: check-response-code check-response-code-faults
+ci-eco1-frozen-cases: eco1-own-frozen-cases
 
 ci-early: early
 ci-check-floorplan: check-floorplan
@@ -477,12 +486,24 @@ $(ECO1_DIR)/$(4): $(stamps)/$(3).sha256 | $(eco1_logs)
 endef
 
 # patched copy
+# The RTL copy feeds synthesis and the layout, the full copy (benches, unit tests, model) the
+# sign-off checks; a change to the benches alone leaves the layout stages as they are.
+eco1_rtl_patches := eco/eco1/rtl.patch
+$(eval $(call stamp,eco1_rtl_copy,$(RTL_FILE_LIST) $(rtl_files) $(eco1_rtl_patches)))
+$(ECO1_DIR)/rtl/files.f: $(stamps)/eco1_rtl_copy.sha256 | $(eco1_logs)
+	@echo "== eco1 RTL copy"
+	@rm -rf $(ECO1_DIR)/rtl_copy && mkdir -p $(ECO1_DIR)/rtl_copy && cp -r rtl $(ECO1_DIR)/rtl_copy/
+	@for patch in $(eco1_rtl_patches); do \
+	  patch -d $(ECO1_DIR)/rtl_copy -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ECO1_DIR)/rtl && mv $(ECO1_DIR)/rtl_copy/rtl $(ECO1_DIR)/rtl && rmdir $(ECO1_DIR)/rtl_copy
+
 $(eval $(call stamp,eco1_copy,$(eco1_sources) $(eco1_patches) eco/eco1/bench_runs.txt scripts/eco1_design.py))
-$(ECO1_DIR)/design.json: $(stamps)/eco1_copy.sha256 | $(eco1_logs)
+$(ECO1_DIR)/design.json: $(stamps)/eco1_copy.sha256 | $(ECO1_DIR)/rtl/files.f $(eco1_logs)
 	@echo "== eco1 copy"
-	@rm -rf $(addprefix $(ECO1_DIR)/,$(eco1_copied) flow) && mkdir -p $(ECO1_DIR)/flow
-	@cp -r $(eco1_copied) $(ECO1_DIR)/ && cp flow/config.mk flow/synth.tcl $(ECO1_DIR)/flow/
-	@for patch in $(eco1_patches); do \
+	@rm -rf $(addprefix $(ECO1_DIR)/,tb tests model constraints flow) && mkdir -p $(ECO1_DIR)/flow
+	@cp -r tb tests model constraints $(ECO1_DIR)/ && cp flow/config.mk flow/synth.tcl $(ECO1_DIR)/flow/
+	@for patch in $(filter-out $(eco1_rtl_patches),$(eco1_patches)); do \
 	  patch -d $(ECO1_DIR) -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@$(PYTHON_EXE) scripts/eco1_design.py design.json $(ECO1_DIR) eco/eco1/bench_runs.txt > $@.new && mv $@.new $@
@@ -490,12 +511,15 @@ $(ECO1_DIR)/design.json: $(stamps)/eco1_copy.sha256 | $(eco1_logs)
 eco1-copy: $(ECO1_DIR)/design.json
 
 # synthesis of the patched RTL, with the base flow's settings
-$(eval $(call stamp,eco1_synth,$(rtl_files) eco/eco1/rtl.patch flow/config.mk flow/synth.tcl constraints/flow.sdc,$(THREADS)))
-$(ECO1_DIR)/1_synth.v: $(stamps)/eco1_synth.sha256 | $(ECO1_DIR)/design.json $(eco1_logs)
+# The base flow's synthesis settings read the RTL list of the copy; constraints and scripts are the
+# project's own.
+$(eval $(call stamp,eco1_synth,$(rtl_files) $(eco1_rtl_patches) flow/config.mk flow/synth.tcl constraints/flow.sdc,$(THREADS)))
+$(ECO1_DIR)/1_synth.v: $(stamps)/eco1_synth.sha256 | $(ECO1_DIR)/rtl/files.f $(eco1_logs)
 	@echo "== eco1 synth"
 	@start=$$(date +%s); root=$(abspath $(ECO1_DIR)); \
-	if ! $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$$root/flow/config.mk \
-	    WORK_HOME=$$root/orfs PROJECT_ROOT=$$root RTL_FILE_LIST=$$root/rtl/files.f \
+	sed 's,^rtl/,'"$$root"'/rtl/,' $$root/rtl/files.f > $$root/rtl/files_abs.f; \
+	if ! $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$$root/orfs PROJECT_ROOT=$(CURDIR) RTL_FILE_LIST=$$root/rtl/files_abs.f \
 	    NUM_CORES=$(THREADS) YOSYS_EXE=$$(command -v yosys) \
 	    do-yosys-canonicalize do-yosys > $(eco1_logs)/synth.log 2>&1; then \
 	  tail -40 $(eco1_logs)/synth.log; echo "synthesis failed, see $(eco1_logs)/synth.log"; exit 1; fi; \
@@ -525,11 +549,11 @@ $(ECO1_DIR)/equiv_patch.txt: $(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/1_synth.v signo
 eco1-equiv: $(ECO1_DIR)/equiv_patch.txt
 
 # incremental routing, then the repair rounds on extracted wires
-$(eval $(call stamp,eco1_route,$(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/equiv_patch.txt flow/setup.tcl flow/corner_rc.tcl flow/eco1_route.tcl $(sdc_files)))
+$(eval $(call stamp,eco1_route,$(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/equiv_patch.txt flow/setup.tcl flow/corner_rc.tcl flow/eco1_route.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_route,eco1_route.tcl,eco1_route,8_route.odb,))
-$(eval $(call stamp,eco1_repair_1,$(ECO1_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl $(sdc_files)))
+$(eval $(call stamp,eco1_repair_1,$(ECO1_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_repair_1,eco1_repair.tcl,eco1_repair_1,9_eco_1.odb,ECO_ROUND=1))
-$(eval $(call stamp,eco1_repair_2,$(ECO1_DIR)/9_eco_1.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl $(sdc_files)))
+$(eval $(call stamp,eco1_repair_2,$(ECO1_DIR)/9_eco_1.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_repair_2,eco1_repair.tcl,eco1_repair_2,9_eco_sizing_2.odb,ECO_ROUND=2))
 $(eval $(call stamp,eco1_final,$(ECO1_DIR)/9_eco_sizing_2.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_final,final.tcl,eco1_final,final.odb,))
@@ -580,7 +604,10 @@ eco1-own-gray-slow eco1-own-gray-fast eco1-own-clocks-slow eco1-own-clocks-fast 
 eco1-own-abstract eco1-own-abstract-faults: eco1-own-%: $(ECO1_DIR)/final.gds
 	$(eco1_base) own-$*
 
+# The frozen check's exceptions in the configuration must equal the cells that the patch stage
+# added to the clock tree and removed.
 eco1-signoff-command: $(ECO1_DIR)/final.gds
+	$(PYTHON_EXE) scripts/eco1_except.py check $(ECO1_DIR)/reports/patch.txt signoff/tte_eco1.toml
 	$(SIGNOFF) run signoff/tte_eco1.toml
 
 eco1-signoff: $(ECO1_DIR)/final.gds | $(eco1_logs)

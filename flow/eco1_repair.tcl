@@ -92,6 +92,8 @@ foreach net [$block getNets] {
   lappend held_nets $net
 }
 
+source flow/eco1_hold.tcl
+set masters [start_masters $start_cells]
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
@@ -106,6 +108,7 @@ foreach net $held_nets {
     $net setDoNotTouch 0
   }
 }
+revert_blocked_resizes $masters
 set statuses {}
 foreach inst $start_insts {
   dict set statuses $inst [$inst getPlacementStatus]
@@ -145,6 +148,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
+  write_db $build_dir/${target_db}_unrouted.odb
   error "the design has unrouted nets after repair round $round"
 }
 write_db $build_dir/$target_db.odb

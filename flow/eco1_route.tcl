@@ -21,19 +21,30 @@ foreach name [split [string trim [read $names]] \n] {
 close $names
 puts "[llength $changed] nets changed by the patch"
 
-# The patch was made in another session, so the incremental router learns of each changed net by
-# a pin taken off it and put back.
+# The patch was made in another session, where the incremental router could not see it, so each
+# changed net is made again here: a new net takes over its pins and then its name. The router then
+# routes it like a net that this session created, and its old wires go with the old net.
 global_route -start_incremental
+set renewed {}
 foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block ${name}_renewed]
+  $fresh setSigType [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect $fresh
   }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  lappend renewed $fresh
 }
+set changed $renewed
 
 # timing and slew of the copied logic
 # Every cell of release 1.1 away from the changed nets, and every net that the patch left alone, is
@@ -81,6 +92,17 @@ foreach net [$block getNets] {
 }
 puts "[llength $held_insts] cells and [llength $held_nets] nets held"
 
+set start_cells [dict create]
+set listing [open $build_dir/database.txt]
+while {[gets $listing line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_cells [lindex $line 1] 1
+  }
+}
+close $listing
+source flow/eco1_hold.tcl
+set masters [start_masters $start_cells]
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
@@ -97,14 +119,7 @@ foreach net $held_nets {
 }
 
 # the repair buffers take free sites; every cell of release 1.1 is locked
-set start_cells [dict create]
-set listing [open $build_dir/database.txt]
-while {[gets $listing line] >= 0} {
-  if {[lindex $line 0] eq "inst"} {
-    dict set start_cells [lindex $line 1] 1
-  }
-}
-close $listing
+revert_blocked_resizes $masters
 set statuses {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} continue
@@ -135,6 +150,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
-  error "the design has unrouted nets after the patch"
+  write_db $build_dir/8_route_unrouted.odb
+  error "the design has unrouted nets after the patch, see 8_route_unrouted.odb"
 }
 write_db $build_dir/8_route.odb
