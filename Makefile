@@ -459,7 +459,7 @@ drc-full: $(BUILD_DIR)/final.gds
 # of release 1.1. The last ECO stage writes the database under the name that flow/final.tcl reads,
 # so the base flow's final stage, extraction and GDS stream serve the ECO unchanged.
 ECO1_DIR ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco1
-eco1_patches := eco/eco1/rtl.patch eco/eco1/tb.patch
+eco1_patches := eco/eco1/rtl.patch eco/eco1/capture.patch eco/eco1/tb.patch
 eco1_copied := rtl tb tests model constraints
 eco1_sources := $(sort $(shell find $(eco1_copied) -type f 2> /dev/null)) flow/config.mk flow/synth.tcl design.json
 eco1_logs := $(ECO1_DIR)/logs
@@ -488,7 +488,7 @@ endef
 # patched copy
 # The RTL copy feeds synthesis and the layout, the full copy (benches, unit tests, model) the
 # sign-off checks; a change to the benches alone leaves the layout stages as they are.
-eco1_rtl_patches := eco/eco1/rtl.patch
+eco1_rtl_patches := eco/eco1/rtl.patch eco/eco1/capture.patch
 $(eval $(call stamp,eco1_rtl_copy,$(RTL_FILE_LIST) $(rtl_files) $(eco1_rtl_patches)))
 $(ECO1_DIR)/rtl/files.f: $(stamps)/eco1_rtl_copy.sha256 | $(eco1_logs)
 	@echo "== eco1 RTL copy"
@@ -530,8 +530,8 @@ $(ECO1_DIR)/1_synth.v: $(stamps)/eco1_synth.sha256 | $(ECO1_DIR)/rtl/files.f $(e
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
 # cone copy into the final database of release 1.1
-$(eval $(call stamp,eco1_patch,$(BUILD_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/setup.tcl flow/eco1_patch.tcl scripts/eco1_patch.py eco/eco1/added_registers.txt))
-$(eval $(call eco1_stage,eco1_patch,eco1_patch.tcl,eco1_patch,1_patch.odb,START_DB=$(BUILD_DIR)/final.odb ECO_ADDED=eco/eco1/added_registers.txt PYTHON_EXE=$(PYTHON_EXE)))
+$(eval $(call stamp,eco1_patch,$(BUILD_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/setup.tcl flow/eco1_patch.tcl scripts/eco1_patch.py eco/eco1/added_registers.txt eco/eco1/changed_registers.txt))
+$(eval $(call eco1_stage,eco1_patch,eco1_patch.tcl,eco1_patch,1_patch.odb,START_DB=$(BUILD_DIR)/final.odb ECO_ADDED=eco/eco1/added_registers.txt ECO_CHANGED=eco/eco1/changed_registers.txt PYTHON_EXE=$(PYTHON_EXE)))
 eco1-patch: $(ECO1_DIR)/1_patch.odb
 
 # The patched database is proved equal to the patched RTL's netlist before it is routed, by the
@@ -594,6 +594,7 @@ eco1-own-frozen-cases: $(ECO1_DIR)/design.json
 eco1-own-units: $(ECO1_DIR)/design.json
 	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/tap_transfer_build $(ECO1_DIR)/tests/tap_transfer/run.sh
 	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/regs_build $(ECO1_DIR)/tests/regs/run.sh
+	cd $(ECO1_DIR) && RTL_DIR=rtl BUILD_DIR=$(abspath $(ECO1_DIR))/tests/buffers_build tests/buffers/run.sh
 eco1-own-fourstate: $(ECO1_DIR)/design.json
 	RTL_DIR=$(abspath $(ECO1_DIR))/rtl FOURSTATE_BUILD=$(abspath $(ECO1_DIR))/tests/fourstate tests/fourstate/run.sh
 eco1-own-laneclock: $(ECO1_DIR)/design.json

@@ -225,7 +225,7 @@ foreach master $sram_masters {
 }
 exec $::env(PYTHON_EXE) scripts/eco1_patch.py --netlist $build_dir/1_synth.v --database $build_dir/database.txt \
   --liberty {*}$liberty --tcl $build_dir/patch_edits.tcl --report $report_dir/patch_cones.txt \
-  --added $::env(ECO_ADDED) >@ stdout 2>@ stderr
+  --added $::env(ECO_ADDED) --changed $::env(ECO_CHANGED) >@ stdout 2>@ stderr
 
 set eco_cells {}
 set eco_flops {}

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes the design description of a patched copy: the sources and bench files of design.json
-taken from the copy, and the copy's extra bench runs appended."""
+taken from the copy, and the copy's own list of bench runs."""
 
 import json
 import sys
@@ -15,10 +15,10 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-    extra = [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]
-    if not extra:
+    listed = [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]
+    if not listed:
         sys.exit("no bench runs in %s" % runs)
-    design["bench"]["plusargs"] += extra
+    design["bench"]["plusargs"] = listed
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
 

@@ -43,7 +43,7 @@ def from_configuration(path):
     match = re.search(r"^\[frozen\]\n(.*?)(?:^\[|\Z)", text, re.M | re.S)
     if not match:
         sys.exit("no [frozen] table in %s" % path)
-    block = re.search(r"^except\s*=\s*\[(.*?)\]", match.group(1), re.M | re.S)
+    block = re.search(r"^except\s*=\s*\[\s*$(.*?)^\]", match.group(1), re.M | re.S)
     if not block:
         return []
     return re.findall(r'"([^"]*)"', block.group(1))

@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--added", required=True, help="file of regular expressions, one a line, for the registers that the patch adds")
+    parser.add_argument("--changed", help="file of regular expressions for registers of release 1.1 whose next state the patch changes")
     arguments = parser.parse_args()
 
     directions = parse_liberty_directions(arguments.liberty)
@@ -268,6 +269,18 @@ def main():
     def loads_of_gate(gate):
         return [name for name, pin in loads.get(cell_by_name[gate][1]["GCLK"], [])]
 
+    # Registers whose logic the patch changes without an added register in its cone are named by
+    # the patch; their data pins and clock-gate enables are endpoints too.
+    changed_patterns = []
+    if arguments.changed:
+        changed_patterns = [line.strip() for line in open(arguments.changed) if line.strip() and not line.startswith("#")]
+    named_changed = set()
+    for pattern in changed_patterns:
+        matched = [name for name in flops if re.fullmatch(pattern, name.split("$")[0]) and name not in new_flops]
+        if not matched:
+            sys.exit("pattern %s matches no register of the netlist" % pattern)
+        named_changed.update(matched)
+
     endpoints = []
     for net in sorted(reached_nets):
         for name, pin in loads.get(net, []):
@@ -286,6 +299,18 @@ def main():
                 endpoints.append(("macro", name, pin, net))
         if port_bits.get(net) == "output":
             sys.exit("output port %s is reached; not handled" % net)
+    reached_endpoints = {(kind, name) for kind, name, pin, net in endpoints}
+    for name in sorted(named_changed):
+        master, pins = cell_by_name[name]
+        if ("flop", name) not in reached_endpoints:
+            endpoints.append(("flop", name, "D", pins["D"]))
+            reached_endpoints.add(("flop", name))
+        clock = pins["CLK"]
+        if clock in driver and is_gate(cell_by_name[driver[clock][0]][0]):
+            gate = driver[clock][0]
+            if ("gate", gate) not in reached_endpoints:
+                endpoints.append(("gate", gate, "GATE", cell_by_name[gate][1]["GATE"]))
+                reached_endpoints.add(("gate", gate))
 
     # clock gates and the registers behind them
     gate_of = {}
