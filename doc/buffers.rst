@@ -238,7 +238,25 @@ arm cycle. That symbol is written at address 0 and the following valid symbols
 at the next addresses, 512 in all. The write passes a register next to the
 macro. ``capture_busy`` is high from the cycle after the arm until the last word
 is written, and ``capture_done`` pulses in the next cycle. An arm during a
-capture restarts it, so a window never mixes two captures.
+capture restarts it, so every word of a finished capture belongs to that
+capture.
+
+``capture_cancel`` ends a capture that is armed or running. It is the
+sequencer's buffer flush, which pulses at every return to training and when a
+clear of ``CONTROL.enable`` returns the link to IDLE. In the cancel cycle no
+symbol is taken, and at its end the window is idle, so ``capture_busy`` is low
+from the next cycle and no ``capture_done`` follows. A capture whose last symbol
+was taken before the cancel cycle finishes as usual. The sequencer leaves
+CAPTURE only on the done pulses or by one of those returns, so a capture never
+meets a flush in normal operation. The cancel keeps a cut capture from running
+on into the next attempt, where its done pulse could end the next capture early,
+and from staying armed when the return falls in its arm cycle. Release 1.1 has
+no cancel.
+
+After a cancel the window holds the symbols of the cut capture from address 0 up
+to the last one taken, and its words above that address are left from earlier
+captures. A lane that is reset can lose a symbol that the other lanes deliver,
+so the cut can fall at a different address in each window.
 
 Port B serves the correlator first. A correlator read (``corr_rd``) always
 issues, and ``corr_data_valid`` follows exactly two cycles later with
@@ -248,13 +266,15 @@ high and ``corr_rd``, ``capture_busy`` and ``capture_arm`` are all low, and
 ``host_rdata`` are valid only with their strobes. A host read that is raised
 before or during a capture, or in the arm cycle, therefore returns the new
 content, and port B never reads an address that port A writes in the same
-cycle. The correlator must not read the address that is being written. An
-assertion in ``tte_window`` checks it.
+cycle. After a cancel the read returns the partly written window. The
+correlator must not read the address that is being written. An assertion in
+``tte_window`` checks it.
 
 A host read waits while the correlator reads and while a capture runs. The
 capture part of the wait lasts from the arm to the marked symbol and then for 512
-valid symbols of the lane, which a withheld lane delivers later. The longest
-wait is given in the chapter Interface under Waits and collisions.
+valid symbols of the lane, which a withheld lane delivers later, and a cancel
+ends it early. The longest wait is given in the chapter Interface under Waits
+and collisions.
 
 Memory wrappers
 ---------------
@@ -311,8 +331,9 @@ their own index, so the checks compare every popped sample with the next index.
      - about 7,600 aligned words per run
    * - ``tb_window``
      - capture from the mark, correlator reads, host reads behind a capture, a
-       correlator burst and an arm, restart by an arm
-     - 1224 correlator and 23 host reads checked
+       correlator burst and an arm, restart by an arm, and in release 1.2 the
+       cancel of an armed and of a running capture with a host read after each
+     - 1224 correlator and 23 host reads checked, 25 in release 1.2
    * - ``tb_wrappers``
      - synchroniser delay, reset synchroniser, clock gate, both memories with the
        kit's models
@@ -323,7 +344,9 @@ example a writer that ignores full, a binary ``wr_gray``, a ``rd_gray`` taken
 straight from the read pointer, a lane reset not seen by the read side, a
 ``rot_latency`` one too high, a rotator step recorded in the ``rot_step``
 cycle, ``has_data`` compared with the current read pointer, a host read not
-held back by a capture, or a memory read register that does not load. The testbenches use a behavioural
+held back by a capture, or a memory read register that does not load. The
+cancel case of release 1.2 fails on the window of release 1.1 with the input
+added and left unused, where ``capture_busy`` stays high after a cancel. The testbenches use a behavioural
 model of ``sg13g2_slgcp_1`` and the kit's SRAM models with ``FUNCTIONAL``
 defined. The crossing itself is judged by the sign-off crossing check, and the
 timing of the Gray buses by the per-bus report.

@@ -2,7 +2,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by readers who had only the requirements and the plan. Every finding is a fault shown with a concrete case. Findings R1 to R8 come from the first review and S1 to S4 from a second one. Findings E1 to E4 come from the review of ECO 1 and are given under ECO 1. The fix column gives the design as built, which in R1, R2 and R7 differs from the fix first written into the plan.
+The architecture plan was reviewed before design work by readers who had only the requirements and the plan. Every finding is a fault shown with a concrete case. Findings R1 to R8 come from the first review and S1 to S4 from a second one. Findings E1 to E4 come from the review of ECO 1, and E5 and E6 from the open item of survivor 26 (see Status) and the bench cases written for it. All six are given under ECO 1. The fix column gives the design as built, which in R1, R2 and R7 differs from the fix first written into the plan.
 
 Bench runs are named by their ``+test=`` list. The deskew runs differ in frame period P, so P is given with them. Unit benches are named by their script, and the flow's checks by their script.
 
@@ -85,7 +85,7 @@ Sign-off's mutants check on the bench of commit a216d70 (and again in run signof
 
 Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
 
-Survivor 26 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane 1 reset is the only event that leaves window 1 short of the others, and it also marks the lane down, on which the sequencer leaves CAPTURE at the next core clock edge. The mutant could show only if a capture cut short by such a reset finished within the two cycles around the arm of a later capture. That needs the pops counted before the next capture (TRAIN_LEN and SETTLE, and BLIND_LEN in a normal attempt) to be fewer than the rest of the cut capture, and then one exact cycle of arrival, which no bench case aims at.
+Survivor 26 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane 1 reset is the only event that leaves window 1 short of the others, and it also marks the lane down, on which the sequencer leaves CAPTURE at the next core clock edge. The mutant could show only if a capture cut short by such a reset finished within the two cycles around the arm of a later capture. In release 1.1 this happens at the shortest settings, and the design without the mutant then ends the later capture early as well (E5 under ECO 1). In release 1.2 the buffer flush of the return cancels every capture that is still armed or running, so no ``capture_done`` comes later than the cycle after the flush, long before the next arm.
 
 Two cases were added to the lane reset run for these survivors. ``capture_lane_reset`` resets lane 1 for 1 us in the middle of the first and then of the verify capture, and ``correlate_restart`` restarts the link during CORRELATE. Each checks that the return counts no training failure and clears ``DESKEW``, that the next attempt opens with a ``TRAIN_REQ`` for PAM-2 and finds withhold counts that match its frame starts, and that the link reaches data mode aligned. Both cases fail on a copy of the sequencer that counts a lane error as a failure and keeps the withhold counts on a return, and on a copy that starts every return as a fallback attempt. Both pass with either survivor in place.
 
@@ -94,12 +94,12 @@ Open items
 
 R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
-The analysis of survivor 26 shows a hazard that no test has reached. The sequencer takes a window's ``capture_done`` in any cycle of CAPTURE, so a late done pulse from a capture that a lane reset cut short would end the next capture early if it came in the cycle in which that capture is armed. It needs the pops counted between the two captures to be fewer than the rest of the cut capture of 512 pops, which the reset values of the counted phases exclude. Whether the two back-channel exchanges of a new attempt exclude it with the shortest settings has not been shown.
+The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under ECO 1).
 
 ECO 1
 =====
 
-ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapter Back channel, Response check). It changes the architecture, so its plan was reviewed in the same way before the change was made, by a reader who had only the requirements and the plan. The fix column gives the design of release 1.2.
+ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapter Back channel, Response check). It changes the architecture, so its plan was reviewed in the same way before the change was made, by a reader who had only the requirements and the plan. That review gave E1 to E4. Release 1.2 also carries a fix of the window capture (chapter Elastic buffers, deskew and training windows, under Training windows), which closes E5 and E6. The fix column gives the design of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,19 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
      - low
      - The polynomial 0x391 and the initial value 0xFFF, chosen together. The minimum distance is 6, and none of the 6,144 valid words of release 1.1 passes.
      - the response-code script over all 2^20 payloads (``make check-response-code``, and ``make check-response-code-faults`` with 0x80F among the weak codes), and bench case ``legacy_far_end``
+   * - E5
+     - A capture cut short by a lane reset ran on in its windows, and its late ``capture_done`` could end the next capture early. At P = 48, the least frame period at which ``BLIND_LEN`` may be below 4096, with ``BLIND_LEN``, ``TRAIN_LEN`` and ``SETTLE`` at 0, a far end that answers 5 cycles after a message and lanes at +200, -200, 0 and +100 ppm, lane 1 was reset 523 core cycles (418 pops) after a capture was armed. The next attempt armed its capture 150 cycles (99 pops) after the cut. The cut capture's done pulses came in that arm cycle (windows 0, 2 and 3) and one cycle later (window 1), and the sequencer entered CORRELATE 3 cycles after the arm instead of after 512 pops. From a cut to the next arm there are about BLIND_LEN + TRAIN_LEN + SETTLE + 100 pops, with no BLIND_LEN in a fallback attempt. The 100 pops cover the flush, two back-channel exchanges, two snapshot stores and the re-centring. The hazard needs fewer pops than the rest of the cut capture, which is at most 512. The reset values (4096 + 4096 + 64) exclude it, and short lengths allow it from P = 48 on, or at any P in a fallback attempt.
+     - medium
+     - The sequencer's buffer flush, which pulses at every return to training, drives ``capture_cancel`` of every window and cancels a capture that is armed or running. A capture never meets a flush in normal operation. A host window read after a cut capture returns the partly written window.
+     - bench case ``capture_cut`` of the lane reset run (the settings above, with lane 1 reset 540 to 579 core cycles after the ACK of the PAM-16 ``TRAIN_REQ``), and case ``cancel`` of the window bench in ``tests/buffers/run.sh``
+   * - E6
+     - A return to training that took effect in the cycle that armed a capture, with no pop in that cycle, left all four windows armed with no marked pop to come. A lane reset, a ``CONTROL.restart`` write or a clear of ``CONTROL.enable`` could cause it at any settings. Every host window read then waited for the next capture, and without end while the link was disabled. The read held the register port and broke the specification's wait bound of (P + 532) symbol periods for a window read.
+     - high
+     - The cancel of E5 also ends an armed capture, so no window stays armed after a return.
+     - bench case ``arm_reset`` of the lane reset run (the settings of E5, lane 1 reset 32 to 47 core cycles after the PAM-16 ACK, then the link disabled and a read of one window required within 400 ``clk_reg`` cycles), and case ``cancel`` of the window bench
 
 The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
 
-The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The other covering items run on the ECO database of release 1.2.
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The other covering items of E1 to E4 run on the ECO database of release 1.2.
+
+At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh`` (``make eco1-own-frozen-cases``, run in CI) requires these failures on release 1.1.

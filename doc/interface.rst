@@ -617,6 +617,8 @@ Training windows
 
 Window index k of lane N holds the k-th symbol of that lane counted from the marked pop at which the last capture started. Every lane's capture starts on the same pop, so after deskew the same index holds the same symbol time on all four lanes. Writes are acknowledged and ignored.
 
+A return to training, or to IDLE when ``CONTROL.enable`` is cleared, ends a capture that is armed or running. The windows then hold the symbols of the cut capture only below the index at which it was cut, and the words from that index on keep their earlier content. The index can differ between the lanes, because a lane that is reset can lose a symbol that the other lanes receive.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -654,10 +656,10 @@ Function accesses to a memory always win, and a host access waits until the memo
      - the tap transfer writes or reads the memory
      - 7
    * - window of lane N
-     - a capture on that window is armed or runs, or the correlator reads the windows
+     - a capture on that window is armed or runs, until it finishes or the link returns to training or to IDLE, or the correlator reads the windows
      - (P + 532) symbol periods plus 2 core cycles, which is 1.25 (P + 532) + 2 core cycles with the lane clocks at 10 ns (1,287 core cycles or 10.3 us at P = 496)
 
-The window wait covers a capture that waits up to P symbols for its marked pop, then writes 512 symbols, with up to 20 strobes of withholding, and the 2 cycles of the read itself. The snapshot wait is a request that rises in the cycle of a store pulse. It is taken after the last of the 32 writes, 34 cycles later, and acknowledged 2 cycles after that. The message-memory wait is a request that rises with the first of the four build writes, which the first read of the message follows. A correlator pass reads P + 15 words per window and is shorter than a capture. Between a capture and the correlator pass that follows it the window is free for at least one core cycle, in which a waiting host read is taken.
+The window wait covers a capture that waits up to P symbols for its marked pop, then writes 512 symbols, with up to 20 strobes of withholding, and the 2 cycles of the read itself. A return to training or to IDLE ends the capture part of the wait, and the read is then taken before the next capture is armed. The snapshot wait is a request that rises in the cycle of a store pulse. It is taken after the last of the 32 writes, 34 cycles later, and acknowledged 2 cycles after that. The message-memory wait is a request that rises with the first of the four build writes, which the first read of the message follows. A correlator pass reads P + 15 words per window and is shorter than a capture. Between a capture and the correlator pass that follows it the window is free for at least one core cycle, in which a waiting host read is taken.
 
 The outcomes where a host access meets the function on the same resource are listed below.
 
@@ -668,7 +670,7 @@ The outcomes where a host access meets the function on the same resource are lis
    * - Collision
      - Outcome
    * - window read meets a capture on that window
-     - The read waits until the capture has finished and returns the word of the new capture. A read taken before the capture is armed returns the old word.
+     - The read waits until the capture has finished and returns the word of the new capture. A read taken before the capture is armed returns the old word. If the link returns to training or to IDLE while the capture is armed or runs, the wait ends with the return, and the read returns the word that the cut window holds (see Training windows).
    * - window read meets a correlator pass
      - The read waits. The window does not change during the pass, so the word is the same either way.
    * - snapshot read meets a store or restore
@@ -766,8 +768,10 @@ A message in progress also runs to its end after a ``CONTROL.restart`` write or 
 Release 1.1
 ===========
 
-This chapter specifies release 1.2, which differs from release 1.1 only in the response check. In release 1.1 bits [11:0] of a response are zero and are not read, ``MSG_CONTROL`` [31:24] is reserved, and address 0x014 is reserved. With ``MSG_CONTROL.check_disable`` at 1, release 1.2 behaves at the back-channel ports exactly as release 1.1. Its registers then differ only in that ``MSG_CONTROL`` [24] reads 1 and ``MSG_CHECK`` keeps the count that it had reached.
+This chapter specifies release 1.2, which differs from release 1.1 in the response check and in the end of a window capture at a return to training. In release 1.1 bits [11:0] of a response are zero and are not read, ``MSG_CONTROL`` [31:24] is reserved, and address 0x014 is reserved. With ``MSG_CONTROL.check_disable`` at 1, release 1.2 behaves at the back-channel ports exactly as release 1.1. Its registers then differ only in that ``MSG_CONTROL`` [24] reads 1 and ``MSG_CHECK`` keeps the count that it had reached.
 
 A far end of the release 1.1 format sends zeros in bits [11:0], and no valid response of that format has a correct check. With the check on, every response of such a far end is dropped and counted in ``MSG_CHECK``, every message fails after ``MSG_CONTROL.max_retry`` resends, and the link never reaches data mode. Software written for release 1.1 leaves ``MSG_CONTROL`` [31:24] at 0 and therefore runs release 1.2 with the check on.
+
+In release 1.1 a return to training does not end a window capture. A capture that runs goes on with the symbols of the next attempt until it has 512, and a window read waits for it. The end of such a capture can fall in the cycle that arms the next capture and then ends that one early (chapter Design review, finding E5). A return in the cycle that arms a capture, with no pop in that cycle, leaves all four windows armed until the next capture is armed. Every window read then waits until that arm, and without end while ``CONTROL.enable`` is 0, so the wait bound under Waits and collisions does not hold. The register port carries one transfer at a time, so every later transfer waits as well.
 
 ``ID`` reads 0x54544501 in both releases. Software can tell them apart by writing 1 to ``MSG_CONTROL`` [24] and reading it back, because release 1.1 reads 0 there.

@@ -214,7 +214,7 @@ Every frame check must give its verdict before the next frame-start pop. A verdi
 Return to training
 ==================
 
-A return to training is started by any lane down, any overflow flag, ``CONTROL.restart`` or a training failure. The east port is disabled in the core cycle in which a lane flag rises, a restart takes effect or a failure is seen. All buffers are flushed and the withhold counts cleared in the cycle after the event. A flush also makes each buffer clear its lane's overflow flag. The link then enters REQ_PAM2, which waits until no lane is down, flushes again and waits until no overflow flag is set. The second flush removes the samples that the other lanes gathered while a lane was down and the strobe was stopped. A running lane behind a stopped one fills its buffer within about 32 samples, and a full buffer's write pointer stops, so that lane reads as down too. Its overflow flag tells it apart, and the sequencer flushes on it while it waits, so the running lanes come up again and the wait ends as soon as the stopped lane is back. The ``TRAIN_REQ`` that follows switches the far end back to training from whatever it was sending, and it is acknowledged and resent like every message.
+A return to training is started by any lane down, any overflow flag, ``CONTROL.restart`` or a training failure. The east port is disabled in the core cycle in which a lane flag rises, a restart takes effect or a failure is seen. All buffers are flushed and the withhold counts cleared in the cycle after the event. A flush also makes each buffer clear its lane's overflow flag. In release 1.2 it also cancels a window capture that is armed or running, so that a cut capture cannot end a later one early with its ``capture_done``. The link then enters REQ_PAM2, which waits until no lane is down, flushes again and waits until no overflow flag is set. The second flush removes the samples that the other lanes gathered while a lane was down and the strobe was stopped. A running lane behind a stopped one fills its buffer within about 32 samples, and a full buffer's write pointer stops, so that lane reads as down too. Its overflow flag tells it apart, and the sequencer flushes on it while it waits, so the running lanes come up again and the wait ends as soon as the stopped lane is back. The ``TRAIN_REQ`` that follows switches the far end back to training from whatever it was sending, and it is acknowledged and resent like every message.
 
 A message in flight is never aborted. The sequencer sends its next message once the tap transfer is idle, and it ignores the ``done`` of a message that it no longer waits for. The same holds for a snapshot store that a return interrupts.
 
