@@ -464,7 +464,7 @@ eco1_copied := rtl tb tests model constraints
 eco1_sources := $(sort $(shell find $(eco1_copied) -type f 2> /dev/null)) flow/config.mk flow/synth.tcl design.json
 eco1_logs := $(ECO1_DIR)/logs
 eco1_own_checks := response-code response-code-faults frozen-cases units fourstate laneclock scan-final \
-                   gray-slow gray-fast clocks-slow clocks-fast model model-faults abstract abstract-faults
+                   gray-slow gray-fast clocks-slow clocks-fast model model-faults abstract abstract-faults bridge-reset
 eco1_base := $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds
 
 .PHONY: eco1-copy eco1-synth eco1-patch eco1-equiv eco1-route eco1-repair eco1-final eco1 eco1-views \
@@ -595,6 +595,10 @@ eco1-own-units: $(ECO1_DIR)/design.json
 	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/tap_transfer_build $(ECO1_DIR)/tests/tap_transfer/run.sh
 	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/regs_build $(ECO1_DIR)/tests/regs/run.sh
 	cd $(ECO1_DIR) && RTL_DIR=rtl BUILD_DIR=$(abspath $(ECO1_DIR))/tests/buffers_build tests/buffers/run.sh
+# The register bridge is the same in both releases, so its directed reset case runs on rtl/.
+eco1-own-bridge-reset:
+	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/bridge_reset tests/regs/bridge_reset.sh
+
 eco1-own-fourstate: $(ECO1_DIR)/design.json
 	RTL_DIR=$(abspath $(ECO1_DIR))/rtl FOURSTATE_BUILD=$(abspath $(ECO1_DIR))/tests/fourstate tests/fourstate/run.sh
 eco1-own-laneclock: $(ECO1_DIR)/design.json

@@ -96,6 +96,10 @@ R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the route
 
 The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under ECO 1).
 
+The register bridge can perform one write twice after a short core reset, in release 1.1 and in release 1.2, which does not change the bridge. The register side learns of a core reset through ``core_up``, which lags the reset by two ``clk_reg`` edges, and for those two edges it still starts a transfer. If the core leaves reset and samples the idle request before the start arrives, it takes the request, the register side then withdraws it when ``core_up`` falls and starts it again when ``core_up`` returns, and the core performs the access a second time. This needs the bridge to start a transfer at the first or second ``clk_reg`` edge after ``rst_core_n`` falls and the third ``clk_core`` edge after the reset ends to come no later than that start. It breaks the rule of the chapter Interface, under Register port, that the core performs exactly one access for each transfer, and a write of ``CONTROL.restart`` then returns to training twice. ``tests/regs/bridge_reset.sh`` shows it on the RTL of release 1.1 (two writes and two restart pulses in three of its six cases) and is not part of CI. The unit bench of the registers hits it with seeds 43, 90 and 91 among others (11 of seeds 1 to 400), while its CI seeds 1 to 3 pass. It is not fixed. A fix must either keep the core from taking a request for as long as ``core_up`` can lag, or keep the bridge from withdrawing and repeating a request that the core may already have taken.
+
+The database of release 1.1 is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Runs clean1 and clean2 built the same routed database, and run clean3 built a different one from the same commit, from scan stitching on. It passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded; setup +0.194 ns and hold +0.059 ns against +0.193 and +0.052 ns). The flow scripts of release 1.1 are frozen, so the sort was not changed. Release 1.2 is made on the database of release 1.1 as released.
+
 ECO 1
 =====
 

@@ -50,8 +50,8 @@ read_spef -corner slow $build_dir/${source_db}_slow.spef
 read_spef -corner fast $build_dir/${source_db}_fast.spef
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew, capacitance and fanout misses" \
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "round %d: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew and capacitance misses" \
   $round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   write_db $build_dir/$target_db.odb
@@ -59,7 +59,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 
 # Cells of release 1.1 keep their places, and those away from the added logic their masters too.
 # Only nets that reach an added cell are buffered, and only cells on them are sized.

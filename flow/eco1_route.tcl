@@ -49,8 +49,9 @@ set changed $renewed
 # timing and slew of the copied logic
 # Every cell of release 1.1 away from the changed nets, and every net that the patch left alone, is
 # held with dont_touch, so the repairs can only size cells on the changed nets and buffer those nets,
-# which are routed again anyway. The added registers' port paths need hold delay, as the other
-# bits of the response register have.
+# which are routed again anyway. Hold waits for the extracted wires of the repair rounds: on
+# estimates it put two delay cells on the port net of bc_tx_ready, ahead of a setup path that then
+# missed by 2 ns once routed.
 set held_insts {}
 set held_nets {}
 set added [dict create]
@@ -106,7 +107,6 @@ set masters [start_masters $start_cells]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
 foreach inst $held_insts {
   if {![catch {$inst getName}]} {
     $inst setDoNotTouch 0
