@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 BUILD_DIR ?= build/tte
+ECO1_DIR ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco1
 RTL_FILE_LIST ?= rtl/files.f
 DIE_AREA ?=
 PYTHON_EXE ?= python3
@@ -458,7 +459,6 @@ drc-full: $(BUILD_DIR)/final.gds
 # the frozen sources and the patches in eco/eco1, and the ECO stages start from the final database
 # of release 1.1. The last ECO stage writes the database under the name that flow/final.tcl reads,
 # so the base flow's final stage, extraction and GDS stream serve the ECO unchanged.
-ECO1_DIR ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco1
 eco1_patches := eco/eco1/rtl.patch eco/eco1/capture.patch eco/eco1/tb.patch
 eco1_copied := rtl tb tests model constraints
 eco1_sources := $(sort $(shell find $(eco1_copied) -type f 2> /dev/null)) flow/config.mk flow/synth.tcl design.json

@@ -61,6 +61,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 
+# The fill cells give up their rows before the holds, and are placed again after routing.
+remove_fillers
+
 # Cells of release 1.1 keep their places, and those away from the added logic their masters too.
 # Only nets that reach an added cell are buffered, and only cells on them are sized.
 set free_nets [dict create]
@@ -95,7 +98,6 @@ foreach net [$block getNets] {
 source flow/eco1_hold.tcl
 set masters [start_masters $start_cells]
 set before [net_pins]
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
