@@ -457,8 +457,8 @@ drc-full: $(BUILD_DIR)/final.gds
 # ECO 1: check field on back-channel responses
 # Release 1.1 stays as make builds it. The patched RTL and benches are a copy in ECO1_DIR, made from
 # the frozen sources and the patches in eco/eco1, and the ECO stages start from the final database
-# of release 1.1. The last ECO stage writes the database under the name that flow/final.tcl reads,
-# so the base flow's final stage, extraction and GDS stream serve the ECO unchanged.
+# of release 1.1. The ECO's final stage is the base flow's final.tcl reading the closing round's
+# database, and the base flow's extraction and GDS stream serve the ECO unchanged.
 eco1_patches := eco/eco1/rtl.patch eco/eco1/capture.patch eco/eco1/tb.patch
 eco1_copied := rtl tb tests model constraints
 eco1_sources := $(sort $(shell find $(eco1_copied) -type f 2> /dev/null)) flow/config.mk flow/synth.tcl design.json
@@ -548,15 +548,17 @@ $(ECO1_DIR)/equiv_patch.txt: $(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/1_synth.v signo
 
 eco1-equiv: $(ECO1_DIR)/equiv_patch.txt
 
-# incremental routing, then the repair rounds on extracted wires
+# incremental routing, then the repair rounds and a closing round on extracted wires
 $(eval $(call stamp,eco1_route,$(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/equiv_patch.txt flow/setup.tcl flow/corner_rc.tcl flow/eco1_route.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_route,eco1_route.tcl,eco1_route,8_route.odb,))
 $(eval $(call stamp,eco1_repair_1,$(ECO1_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_repair_1,eco1_repair.tcl,eco1_repair_1,9_eco_1.odb,ECO_ROUND=1))
 $(eval $(call stamp,eco1_repair_2,$(ECO1_DIR)/9_eco_1.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_repair_2,eco1_repair.tcl,eco1_repair_2,9_eco_sizing_2.odb,ECO_ROUND=2))
-$(eval $(call stamp,eco1_final,$(ECO1_DIR)/9_eco_sizing_2.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_final,final.tcl,eco1_final,final.odb,))
+$(eval $(call stamp,eco1_close,$(ECO1_DIR)/9_eco_sizing_2.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_close.tcl flow/eco1_hold.tcl $(sdc_files)))
+$(eval $(call eco1_stage,eco1_close,eco1_close.tcl,eco1_close,9_eco_close.odb,))
+$(eval $(call stamp,eco1_final,$(ECO1_DIR)/9_eco_close.odb flow/setup.tcl flow/eco1_final.tcl flow/extract.tcl $(sdc_files)))
+$(eval $(call eco1_stage,eco1_final,eco1_final.tcl,eco1_final,final.odb,))
 $(eval $(call stamp,eco1_gds,$(ECO1_DIR)/final.odb scripts/stream_gds.sh))
 $(ECO1_DIR)/final.gds: $(stamps)/eco1_gds.sha256 | $(eco1_logs)
 	@echo "== eco1 gds"

@@ -96,8 +96,9 @@ puts "[llength $held_insts] cells and [llength $held_nets] nets held"
 set start_cells [dict create]
 set listing [open $build_dir/database.txt]
 while {[gets $listing line] >= 0} {
-  if {[lindex $line 0] eq "inst"} {
-    dict set start_cells [lindex $line 1] 1
+  # the names keep the database's escapes, which a Tcl list would take away
+  if {[regexp {^inst (\S+) } $line -> name]} {
+    dict set start_cells $name 1
   }
 }
 close $listing
