@@ -123,7 +123,7 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
      - The plan first made ``MSG_CONTROL`` [24] an enable of the check with reset value 1. Bits [31:24] are reserved in release 1.1, so software of release 1.1 writes 0 there (0x00231388, for example) and turns the check off without notice, and the reset value of the register changes.
      - medium
      - Bit 24 is check_disable with reset value 0. The reset value stays 0x002307D0, and a write in the layout of release 1.1 keeps the check on.
-     - bench case ``legacy_write`` (a write of a release 1.1 value leaves the check on)
+     - bench case ``check_layout`` of the collisions run (a write of a release 1.1 value leaves the check on, and bit 24 reads back)
    * - E3
      - Release 1.1 registers only bits [31:12] of a response at the port. The plan took bits [11:0] as registered already and counted 9 new flops. The 12 pins gain a load and setup and hold arcs that the chip top has never timed, and a top that ties them off, as release 1.1 allowed, fails every response.
      - medium
@@ -133,7 +133,7 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
      - The check is affine in the payload, so an initial value other than zero does not by itself reject the format of release 1.1. With the standard polynomial 0x80F and the initial value 0xFFF, the release 1.1 words 0x80403000 and 0x82C12000 carry a correct check of zero. With 0x80F every initial value lets some release 1.1 word pass.
      - low
      - The polynomial 0x391 and the initial value 0xFFF, chosen together. The minimum distance is 6, and none of the 6,144 valid words of release 1.1 passes.
-     - the response-code script over all 2^20 payloads (``make check-response-code``, and ``make check-response-code-faults`` with 0x80F among the weak codes), and bench case ``legacy_far_end``
+     - the response-code script over all 2^20 payloads (``make check-response-code``, and ``make check-response-code-faults`` with 0x80F among the weak codes), and bench case ``old_format`` of the protocol run (a far end of the release 1.1 format is refused on every response)
    * - E5
      - A capture cut short by a lane reset ran on in its windows, and its late ``capture_done`` could end the next capture early. At P = 48, the least frame period at which ``BLIND_LEN`` may be below 4096, with ``BLIND_LEN``, ``TRAIN_LEN`` and ``SETTLE`` at 0, a far end that answers 5 cycles after a message and lanes at +200, -200, 0 and +100 ppm, lane 1 was reset 523 core cycles (418 pops) after a capture was armed. The next attempt armed its capture 150 cycles (99 pops) after the cut. The cut capture's done pulses came in that arm cycle (windows 0, 2 and 3) and one cycle later (window 1), and the sequencer entered CORRELATE 3 cycles after the arm instead of after 512 pops. From a cut to the next arm there are about BLIND_LEN + TRAIN_LEN + SETTLE + 100 pops, with no BLIND_LEN in a fallback attempt. The 100 pops cover the flush, two back-channel exchanges, two snapshot stores and the re-centring. The hazard needs fewer pops than the rest of the cut capture, which is at most 512. The reset values (4096 + 4096 + 64) exclude it, and short lengths allow it from P = 48 on, or at any P in a fallback attempt.
      - medium
@@ -147,6 +147,6 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
 
 The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
 
-The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The other covering items of E1 to E4 run on the ECO database of release 1.2.
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the 21 added registers among its exceptions, passed in run eco1. The model check of the views of release 1.2 has not run, because the ECO has not yet closed timing (run eco1).
 
 At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh`` (``make eco1-own-frozen-cases``, run in CI) requires these failures on release 1.1.

@@ -20,3 +20,4 @@ clean1,2026-12-20,ec4538b,final (signoff7),0.190,0,4.307,0,3.863,0,3.651,0,4.424
 exp1,2026-12-20,02f3da7 working tree,final (no sign-off),0.192,0,4.294,0,3.863,0,4.221,0,4.403,0,8.435,0,0.052,0,not run,not measured,not measured
 clean2,2026-12-20,2d45c95,final (signoff11),0.192,0,4.294,0,3.863,0,4.221,0,4.403,0,8.435,0,0.052,0,0,1208013,57.6
 clean3,2026-12-21,b63a312,final (sign-off: record missed),0.194,0,4.304,0,3.835,0,4.218,0,4.343,0,8.449,0,0.059,0,0,1208038,57.6
+eco1,2026-12-21,a1e94b2,repair round 2 (closing round stopped; no sign-off),-1.270,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,0.051,0,not run,not measured,not measured

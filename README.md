@@ -6,11 +6,21 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars passed on the same database at commit `4353de6` (run signoff13, `SIGNOFF PASS tte: 30 passed`), and the kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS (862 rules, no marker).
+Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed: its repair rounds do not converge on timing (worst setup slack -1.27 ns after the second round, on copied state logic of the tap transfer), and it routes 2,932 nets again against its own goal of at most 1,544. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`. Run eco1 (`runs/eco1.rst`) gives the figures and what is to be tried next.
+
+What ECO 1 holds and what passed:
+
+- The specification of release 1.2: response bits [11:0] carry a CRC-12 check (polynomial 0x391, initial value 0xFFF; the ACK of `TRAIN_REQ` on lane 0 with sequence 0 is 0x80001767), whose minimum distance over all 2^20 payloads is 6 and which no release 1.1 response passes (`make check-response-code`, and `make check-response-code-faults` on two weak codes). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014, and `MSG_CONTROL` [24] (check_disable, reset value still 0x002307D0) gives release 1.1's behaviour. It also carries a fix of the window capture: a buffer flush cancels an armed or running capture, which closes the stale `capture_done` hazard (reached at P = 48 with short lengths) and a window left armed that held the register port (design review, E5 and E6).
+- The patches `eco/eco1/rtl.patch`, `capture.patch` and `tb.patch`, applied by make to a copy in `build/eco1`. On the patched RTL the whole bench passes with the new cases, coverage is 99.2% of lines and 96.5% of branches, and mutants 28 of 30 and 20 of 20 (survivors 12 and 26, as in release 1.1), in a sign-off run of the lock, design, bench, coverage and mutants checks. The new cases fail on the frozen RTL where they should (`make eco1-own-frozen-cases`, run in CI).
+- The ECO flow (`make eco1`): 898 gates and 21 registers copied from the resynthesised netlist into the final database of release 1.1 at 123 endpoints (109 register D pins and 14 clock-gate enables), 591 cells removed, no cell of release 1.1 moved. The patched database is proved equal to the patched RTL before routing (`make eco1-equiv`) and after the repair rounds, and the frozen check passes with its 616 listed exceptions.
+
+Run clean3 rebuilt release 1.1 from a clean checkout of `b63a312` (`runs/clean3.rst`). Its database differs from the released one from scan stitching on, because that stage removes buffers in the order of a sort of object handles, and it passed every check of the sign-off command but the record check (14,742 excepted endpoints against 14,744 recorded) and all 14 own scripts. The frozen flow scripts were not changed, so a rebuild of release 1.1 is not always bit for bit.
+
+Release 1.1 is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars passed on the same database at commit `4353de6` (run signoff13, `SIGNOFF PASS tte: 30 passed`), and the kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS (862 rules, no marker).
 
 Release 1.0 (tag `v1.0`, database of commit `02f3da7`, run clean1) passed sign-off but missed the model check at five scan inputs with long port nets, by up to 22.2 ps against 10 ps. Release 1.1 differs from it only in the ECO, which now buffers every input pin whose port net reaches a load more than 150 um away (14 of the 16 scan inputs); the models now lie within 1.6 ps of flat timing at every port, mode and corner. The RTL is the same.
 
-Figures come from the database of run clean2 and name their run. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
+The table gives release 1.1. Its figures come from the database of run clean2 (commit `2d45c95`) and name their run; the figures of ECO 1 above come from run eco1 at commit `a1e94b2`. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +46,7 @@ Figures come from the database of run clean2 and name their run. The runs are re
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch. Directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. Its open items also list a hazard that no test reaches (a stale `capture_done` from a capture cut short by a lane reset, which the reset values of the counted phases exclude) and the deskew of line skews near 20 symbols, which only unit benches cover. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL has been frozen since commit `d2226bd`.
+Open items: ECO 1 (timing closure and the rerouted-nets goal, above). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
 
 ### Outline
 
@@ -56,14 +66,19 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the unit benches, the document check, the lane-clock and four-state simulations, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check and the Gray report with their planted faults |
-| `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tte.toml` and the project's own scripts (four-state and lane-clock simulations, scan shift on the final netlist, Gray report and clock insertion and skew at both corners, utilization, the model and abstract checks of the hand-off views, and the planted faults of the Gray, clock, model and abstract checks); a script's miss is accepted only while `signoff/pending` lists it |
+| `make ci` | the test command: signoff's lock, design, bench, coverage and mutants checks, the unit benches, the document check, the lane-clock and four-state simulations, the flow through global placement, `signoff run --early` on the placed database, the floorplan check and the Gray report with their planted faults, and for ECO 1 the lock, design and bench checks of the patched copy, its unit benches, the response-code script and the new bench cases against the frozen RTL |
+| `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tte.toml` and the project's own scripts (four-state and lane-clock simulations, scan shift on the final netlist, Gray report and clock insertion and skew at both corners, utilization, the model and abstract checks of the hand-off views, and the planted faults of the Gray, clock, model and abstract checks), then `make eco1-signoff`; a script's miss is accepted only while `signoff/pending` lists it |
 | `make place`, `make scan-stitch`, `make cts`, `make route-global`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage; each stage is redone only when the content of its inputs changes |
 | `make views` | the hand-off views in `build/tte/views`: GDS, abstract LEF, Liberty for both modes at both corners, netlists with the scan chain table, SPEF at three corners and resolved SDC for both modes |
 | `make check-model`, `make check-abstract` | each timing model in a small top against flat timing of the routed block, and the abstract LEF in a small top floorplan (keep-out, routing to every pin, supply straps joined from TopMetal2); `check-model-faults` and `check-abstract-faults` plant a fault in a copy of each view |
 | `make drc-full` | sign-off's DRC check once with the kit's extra rules, from a copy of the configuration |
 | `make layout-image` | the layout picture above, from the final GDS (`scripts/layout_image.py`) |
 | `make units`, `make laneclock`, `make fourstate`, `make scan-shift` | the unit benches, the lane-clock and four-state simulations, and the shift simulation on the stitched netlist |
+| `make eco1` | ECO 1 on the final database of release 1.1 (`build/eco1`): the patched copy of the RTL and benches, its synthesis, the cone copy, routing, two repair rounds and a closing round, final database and GDS |
+| `make eco1-equiv` | the sign-off command's equivalence check on the patched database before routing |
+| `make eco1-signoff` | `signoff run signoff/tte_eco1.toml` and the own scripts on the ECO database and the patched copy; `make signoff` runs it after release 1.1's sign-off |
+| `make eco1-views` | the hand-off views of the ECO database and its traced chain table |
+| `make check-response-code`, `make check-response-code-faults` | the response check field over all 2^20 payloads (minimum distance, release 1.1 words refused), and the same script failing on two weak codes |
 | `make model` | the Murphi model of the back-channel protocol (outside CI) |
 | `tests/lane/run.sh` | the lane datapath against the reference model's vectors, bit for bit |
 
@@ -79,6 +94,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `model/` | the Python reference model (`tte_model`) and the Murphi protocol model |
 | `constraints/` | SDC for `func` and `shift` over one interface file |
 | `flow/`, `scripts/` | the OpenROAD stages and the checks of the flow's own |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations (`tte.toml` for release 1.1, `tte_eco1.toml` for ECO 1) and the locked limits |
+| `eco/eco1/` | the patches of ECO 1 (RTL, window capture fix, benches), its bench runs and the registers that the patch adds or changes |
 | `doc/` | the specification (reStructuredText) |
 | `runs/` | the runs table, one record per run, and the layout picture |
