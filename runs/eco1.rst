@@ -138,7 +138,7 @@ What remains
 
 The functional part of the ECO is complete and checked: the patched RTL passes the whole bench,
 coverage (99.2% of lines, 96.5% of branches) and mutants (28 of 30 and 20 of 20, survivors 12 and
-26 as in release 1.1) in sign-off run so-func (``--only lock,design,bench,coverage,mutants``), the
+26 as in release 1.1) in a sign-off run at commit 1842478 (``--only lock,design,bench,coverage,mutants``), the
 new cases fail on the frozen RTL (``make eco1-own-frozen-cases``), and the patched database is
 proved equal to the patched RTL before and after routing. What is missing is timing closure and the
 rerouted-nets goal. Two changes can be judged at the repair rounds next: timing the changed nets on
