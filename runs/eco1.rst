@@ -141,9 +141,14 @@ coverage (99.2% of lines, 96.5% of branches) and mutants (28 of 30 and 20 of 20,
 26 as in release 1.1) in a sign-off run at commit 1842478 (``--only lock,design,bench,coverage,mutants``), the
 new cases fail on the frozen RTL (``make eco1-own-frozen-cases``), and the patched database is
 proved equal to the patched RTL before and after routing. What is missing is timing closure and the
-rerouted-nets goal. Two changes can be judged at the repair rounds next: timing the changed nets on
-global-route parasitics instead of placement estimates, and placing the copied state logic of the
-tap transfer closer to its port (``bc_tx_ready``) and endpoints. A full re-implementation from the
+rerouted-nets goal. A check on the database of round 1's start, with round 1's repair and then
+incremental global routing, gave -0.080 ns on placement estimates of the changed nets and
++1.067 ns on global-route parasitics of all nets, against -0.746 ns once the round had routed in
+detail: neither estimate foresees the detailed routes of the changed nets through the crowded
+centre. The next attempt can route the changed critical nets before their last repair and repair
+on their extracted wires alone, place the copied state logic of the tap transfer nearer its port
+(``bc_tx_ready``) and its endpoints, and hold the wires of the untouched nets so that the router
+does not route neighbours again. A full re-implementation from the
 patched RTL would close timing as release 1.1 did, at the cost of moving every cell and of a new
 sign-off of the whole block; it is the better route if the ECO cannot meet both the timing and the
 2% goal within three well-founded attempts, of which this run is the first.
