@@ -530,8 +530,8 @@ $(ECO1_DIR)/1_synth.v: $(stamps)/eco1_synth.sha256 | $(ECO1_DIR)/rtl/files.f $(e
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
 # cone copy into the final database of release 1.1
-$(eval $(call stamp,eco1_patch,$(BUILD_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/setup.tcl flow/eco1_patch.tcl scripts/eco1_patch.py eco/eco1/added_registers.txt eco/eco1/changed_registers.txt))
-$(eval $(call eco1_stage,eco1_patch,eco1_patch.tcl,eco1_patch,1_patch.odb,START_DB=$(BUILD_DIR)/final.odb ECO_ADDED=eco/eco1/added_registers.txt ECO_CHANGED=eco/eco1/changed_registers.txt PYTHON_EXE=$(PYTHON_EXE)))
+$(eval $(call stamp,eco1_patch,$(BUILD_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/setup.tcl flow/eco1_patch.tcl scripts/eco1_patch.py eco/eco1/added_registers.txt eco/eco1/changed_registers.txt eco/eco1/gated_registers.txt))
+$(eval $(call eco1_stage,eco1_patch,eco1_patch.tcl,eco1_patch,1_patch.odb,START_DB=$(BUILD_DIR)/final.odb ECO_ADDED=eco/eco1/added_registers.txt ECO_CHANGED=eco/eco1/changed_registers.txt ECO_GATED=eco/eco1/gated_registers.txt PYTHON_EXE=$(PYTHON_EXE)))
 eco1-patch: $(ECO1_DIR)/1_patch.odb
 
 # The patched database is proved equal to the patched RTL's netlist before it is routed, by the

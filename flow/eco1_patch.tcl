@@ -204,6 +204,37 @@ proc flop_enable {name data enable} {
   [[db_inst $name] findITerm D] connect $output
 }
 
+# A gated register keeps its loads' logic: an AND gate of its output and a kept net of the new
+# netlist takes over its loads in the database. Its scan path stays on the register's own output, and
+# a buffer or inverter behind the output is an error, since a scan path could sit behind it.
+proc gate_output {name kept} {
+  set flop [db_inst $name]
+  set output [[$flop findITerm Q] getNet]
+  set index [llength $::eco_cells]
+  set gate [add_cell ${::prefix}_gate_$index sg13g2_and2_1]
+  set gated [new_net ${::prefix}_gated_net_$index]
+  set moved 0
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $flop || [lsearch -exact $::eco_cells $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $master] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      error "the output of $name drives $master [$inst getName] in the database"
+    }
+    $iterm disconnect
+    $iterm connect $gated
+    incr moved
+  }
+  if {!$moved} {
+    error "the output of $name has no load to gate in the database"
+  }
+  [$gate findITerm A] connect $output
+  [$gate findITerm B] connect $kept
+  [$gate findITerm X] connect $gated
+  puts "$name: $moved loads gated by [$gate getName]"
+}
+
 proc peer_list {table name peers} {
   set ::${table}($name) $peers
 }
@@ -225,7 +256,7 @@ foreach master $sram_masters {
 }
 exec $::env(PYTHON_EXE) scripts/eco1_patch.py --netlist $build_dir/1_synth.v --database $build_dir/database.txt \
   --liberty {*}$liberty --tcl $build_dir/patch_edits.tcl --report $report_dir/patch_cones.txt \
-  --added $::env(ECO_ADDED) --changed $::env(ECO_CHANGED) >@ stdout 2>@ stderr
+  --added $::env(ECO_ADDED) --changed $::env(ECO_CHANGED) --gated $::env(ECO_GATED) >@ stdout 2>@ stderr
 
 set eco_cells {}
 set eco_flops {}

@@ -6,6 +6,11 @@ the registers that the patch adds and every register D pin, clock-gate enable pi
 output port whose logic reaches one of them, and writes an OpenROAD script that copies those cones
 into the database. A cone stops at a register, port or macro pin, and at a named net of the
 database whose logic reaches no added register, so that unchanged logic is shared.
+
+A gated register (--gated) keeps the logic that it feeds in the database: a net that the new
+netlist keeps by name is copied with its cone, and an AND gate of the register's output and that
+net takes over the register's loads in the database, its scan path apart. The new netlist's logic
+behind the kept net is not followed, so its registers are no endpoints.
 """
 
 import argparse
@@ -156,6 +161,7 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--added", required=True, help="file of regular expressions, one a line, for the registers that the patch adds")
     parser.add_argument("--changed", help="file of regular expressions for registers of release 1.1 whose next state the patch changes")
+    parser.add_argument("--gated", help="file of 'REGISTER NET' lines: the database's loads of REGISTER take REGISTER AND the kept NET")
     arguments = parser.parse_args()
 
     directions = parse_liberty_directions(arguments.liberty)
@@ -250,6 +256,24 @@ def main():
         if name in database_insts and not database_insts[name].startswith("sg13g2_sdfrbpq"):
             sys.exit("register %s is a %s in the database" % (name, database_insts[name]))
 
+    # gated registers and their kept nets
+    gated = []
+    if arguments.gated:
+        for line in open(arguments.gated):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit("unparsed line in %s: %s" % (arguments.gated, line.strip()))
+            register, kept = fields
+            kept = aliases.find(kept)
+            if register not in flops or register not in database_insts:
+                sys.exit("gated register %s is not a register of both the netlist and the database" % register)
+            if kept not in driver:
+                sys.exit("kept net %s has no driver in the netlist" % kept)
+            gated.append((register, kept))
+    kept_nets = {kept for register, kept in gated}
+
     # fan-out of the added registers up to the endpoints
     reached_nets = set()
     frontier = [cell_by_name[name][1]["Q"] for name in new_flops]
@@ -258,6 +282,8 @@ def main():
         if net in reached_nets:
             continue
         reached_nets.add(net)
+        if net in kept_nets:
+            continue
         for name, pin in loads.get(net, []):
             master, pins = cell_by_name[name]
             if is_flop(master) or is_gate(master) or is_macro(master):
@@ -354,6 +380,10 @@ def main():
 
     for kind, name, pin, net in endpoints:
         collect(net)
+    for register, kept in gated:
+        if kept not in reached_nets:
+            sys.exit("kept net %s is not reached from an added register" % kept)
+        collect(kept)
     gates_new = set()
     for name in new_flops:
         collect(cell_by_name[name][1]["D"])
@@ -432,6 +462,10 @@ def main():
         else:
             out("move_endpoint [macro_pin {%s} %s] %s" % (name, pin, reference(net)))
 
+    # gated registers: their loads in the database take the AND of the output and the kept net
+    for register, kept in gated:
+        out("gate_output {%s} %s" % (register, reference(kept)))
+
     # inputs of the added registers; an enable becomes a multiplexer
     for name in new_flops:
         pins = cell_by_name[name][1]
@@ -461,6 +495,9 @@ def main():
         handle.write("endpoints moved to copied logic: %d\n" % len(endpoints))
         for kind, name, pin, net in endpoints:
             handle.write("  %s %s %s\n" % (kind, name, pin))
+        handle.write("gated registers: %d\n" % len(gated))
+        for register, kept in gated:
+            handle.write("  %s AND %s\n" % (register, kept))
         handle.write("copied cells: %d\n" % len(copied))
         counts = defaultdict(int)
         for master, cell_name in copied.values():

@@ -142,7 +142,7 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
 -  logic [31:12] rx_data;
 +  logic [31:0] rx_data;
 +  logic [11:0] rx_check;
-+  logic        rx_check_ok;
++  (* keep *) logic rx_check_ok;  // one net, so that a patch of the routed netlist can gate the response code with it
    logic        rx_code_valid;
    logic        rx_match;
    logic        rx_ack;
