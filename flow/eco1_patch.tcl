@@ -377,7 +377,7 @@ set placed_new {}
 foreach inst $eco_cells {
   if {[info exists fixed_targets([$inst getName])]} {
     dict set placed_new $inst 1
-  } elseif {[regexp {rx_data} [$inst getName]]} {
+  } elseif {[regexp {rx_data|rx_field_ok} [$inst getName]]} {
     $inst setLocation $response_x $response_y
     dict set placed_new $inst 1
   }
@@ -519,7 +519,7 @@ set clock_leaves {}
 foreach group {port core} {
   set members {}
   foreach name $eco_flops {
-    if {[regexp {rx_data} $name] == ($group eq "port")} {
+    if {[regexp {rx_data|rx_field_ok} $name] == ($group eq "port")} {
       lappend members [db_inst $name]
     }
   }
@@ -542,7 +542,7 @@ foreach name $eco_flops {
 # port bits and the rest, each in the order of a walk from one register to the nearest next one.
 set groups [dict create port {} core {}]
 foreach name $eco_flops {
-  dict lappend groups [expr {[regexp {rx_data} $name] ? "port" : "core"}] [db_inst $name]
+  dict lappend groups [expr {[regexp {rx_data|rx_field_ok} $name] ? "port" : "core"}] [db_inst $name]
 }
 dict for {group members} $groups {
   if {![llength $members]} continue

@@ -126,15 +126,12 @@ extra_rules = false
 [frozen]
 start = "build/tte/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = """The 21 registers that the patch adds (12 port registers of bc_rx_data[11:0], 8 of the check-failure counter and check_disable) are new sinks of the core clock, with mux enables and no clock gate, and the 4 clock leaf buffers (eco1_clock_leaf_*) that drive them are new cells of the tree beside the full leaves. The other names are cells of release 1.1 that the patch removed: the gates of the replaced cones, which are left without a load once the copied cones drive the changed registers and clock-gate enables. The list is the patch stage's report (build/eco1/reports/patch.txt), printed by scripts/eco1_except.py, and make eco1-signoff-command checks that the two agree."""
+reason = """The 10 registers that the patch adds (rx_field_ok, the check result of the word at bc_rx_data, 8 of the check-failure counter and check_disable) are new sinks of the core clock, with mux enables and no clock gate, and the clock leaf buffers (eco1_clock_leaf_*) that drive them are new cells of the tree beside the full leaves. The other names are cells of release 1.1 that the patch removed: the gates of the replaced cones, which are left without a load once the copied cones drive the changed registers and clock-gate enables. The list is the patch stage's report (build/eco1/reports/patch.txt), printed by scripts/eco1_except.py, and make eco1-signoff-command checks that the two agree."""
 except = [
   "u_regs.check_disable$_DFFE_PN0P_", "u_tap_transfer.check_failures[0]$_DFFE_PN0P_", "u_tap_transfer.check_failures[1]$_DFFE_PN0P_", "u_tap_transfer.check_failures[2]$_DFFE_PN0P_",
   "u_tap_transfer.check_failures[3]$_DFFE_PN0P_", "u_tap_transfer.check_failures[4]$_DFFE_PN0P_", "u_tap_transfer.check_failures[5]$_DFFE_PN0P_", "u_tap_transfer.check_failures[6]$_DFFE_PN0P_",
-  "u_tap_transfer.check_failures[7]$_DFFE_PN0P_", "u_tap_transfer.rx_data[0]$_DFF_PN0_", "u_tap_transfer.rx_data[10]$_DFF_PN0_", "u_tap_transfer.rx_data[11]$_DFF_PN0_",
-  "u_tap_transfer.rx_data[1]$_DFF_PN0_", "u_tap_transfer.rx_data[2]$_DFF_PN0_", "u_tap_transfer.rx_data[3]$_DFF_PN0_", "u_tap_transfer.rx_data[4]$_DFF_PN0_",
-  "u_tap_transfer.rx_data[5]$_DFF_PN0_", "u_tap_transfer.rx_data[6]$_DFF_PN0_", "u_tap_transfer.rx_data[7]$_DFF_PN0_", "u_tap_transfer.rx_data[8]$_DFF_PN0_",
-  "u_tap_transfer.rx_data[9]$_DFF_PN0_", "eco1_clock_leaf_0", "eco1_clock_leaf_1", "eco1_clock_leaf_2",
-  "eco1_clock_leaf_3", "_187247_", "_187250_", "_187253_",
+  "u_tap_transfer.check_failures[7]$_DFFE_PN0P_", "u_tap_transfer.rx_field_ok$_DFF_PN0_", "eco1_clock_leaf_0", "eco1_clock_leaf_1",
+  "eco1_clock_leaf_2", "_187247_", "_187250_", "_187253_",
   "_187257_", "_187259_", "_187262_", "_187264_",
   "_187267_", "_187269_", "_187286_", "_187288_",
   "_187291_", "_187293_", "_187294_", "_187297_",
@@ -163,125 +160,79 @@ except = [
   "_209697_", "_209699_", "_209700_", "_209701_",
   "_209702_", "_209704_", "_209707_", "_209709_",
   "_209711_", "_209715_", "_209716_", "_209718_",
-  "_209719_", "_209721_", "_209722_", "_218687_",
-  "_218690_", "_218693_", "_218695_", "_218698_",
-  "_218701_", "_218704_", "_218707_", "_218709_",
-  "_218712_", "_218715_", "_218718_", "_218720_",
-  "_218722_", "_218724_", "_218726_", "_218728_",
-  "_218730_", "_218732_", "_218734_", "_218736_",
-  "_218738_", "_218742_", "_218744_", "_218747_",
-  "_218749_", "_218750_", "_218753_", "_218757_",
-  "_218759_", "_218761_", "_218763_", "_218765_",
-  "_218767_", "_218769_", "_218771_", "_218772_",
-  "_218773_", "_218775_", "_218777_", "_218783_",
-  "_218785_", "_218787_", "_218788_", "_218790_",
-  "_218791_", "_218793_", "_218795_", "_218797_",
-  "_218799_", "_218800_", "_218801_", "_218803_",
-  "_218805_", "_218807_", "_218808_", "_218810_",
-  "_218811_", "_218812_", "_218814_", "_218815_",
-  "_218817_", "_218819_", "_218826_", "_218829_",
-  "_218830_", "_218833_", "_218835_", "_218837_",
-  "_218840_", "_218842_", "_218844_", "_218846_",
-  "_218848_", "_218850_", "_218853_", "_218855_",
-  "_218857_", "_218859_", "_218861_", "_218863_",
-  "_218865_", "_218867_", "_218869_", "_218871_",
-  "_218873_", "_218874_", "_218875_", "_218877_",
-  "_218879_", "_218884_", "_218886_", "_218887_",
-  "_218890_", "_218892_", "_218893_", "_218896_",
-  "_218898_", "_218901_", "_218902_", "_218906_",
-  "_218907_", "_218909_", "_218915_", "_218916_",
-  "_218918_", "_218919_", "_218921_", "_218923_",
-  "_218925_", "_218926_", "_218927_", "_218929_",
-  "_218931_", "_218933_", "_218937_", "_218939_",
-  "_218941_", "_218943_", "_218945_", "_218948_",
-  "_218952_", "_218955_", "_218957_", "_218962_",
-  "_218964_", "_218965_", "_218967_", "_218968_",
-  "_223441_", "_223444_", "_223447_", "_223451_",
-  "_223453_", "_223456_", "_223458_", "_223461_",
-  "_223463_", "_223476_", "_223478_", "_223481_",
-  "_223483_", "_223484_", "_223487_", "_223489_",
-  "_223490_", "_223491_", "_223492_", "_223493_",
-  "_223495_", "_223496_", "_223497_", "_223499_",
-  "_223500_", "_223502_", "_223503_", "_223504_",
-  "_223505_", "_223507_", "_223510_", "_223512_",
-  "_223514_", "_223518_", "_223519_", "_223521_",
-  "_223522_", "_223524_", "_223525_", "_223533_",
-  "_223535_", "_223540_", "_223542_", "_223547_",
-  "_223549_", "_223695_", "_223697_", "_233581_",
-  "_234204_", "_234213_", "_234904_", "_234905_",
-  "_234907_", "_235115_", "_235118_", "_235119_",
+  "_209719_", "_209721_", "_209722_", "_223441_",
+  "_223444_", "_223447_", "_223451_", "_223453_",
+  "_223456_", "_223458_", "_223461_", "_223463_",
+  "_223476_", "_223478_", "_223481_", "_223483_",
+  "_223484_", "_223487_", "_223489_", "_223490_",
+  "_223491_", "_223492_", "_223493_", "_223495_",
+  "_223496_", "_223497_", "_223499_", "_223500_",
+  "_223502_", "_223503_", "_223504_", "_223505_",
+  "_223507_", "_223510_", "_223512_", "_223514_",
+  "_223518_", "_223519_", "_223521_", "_223522_",
+  "_223524_", "_223525_", "_223533_", "_223535_",
+  "_223540_", "_223542_", "_223547_", "_223549_",
+  "_223695_", "_223697_", "_233581_", "_234204_",
+  "_234213_", "_235115_", "_235118_", "_235119_",
   "_235121_", "_235123_", "_235125_", "_235146_",
   "_235691_", "_235956_", "_235959_", "_235961_",
-  "_235963_", "_236560_", "_236562_", "_236563_",
-  "_236564_", "_236565_", "_236567_", "_236844_",
-  "_237220_", "_237223_", "_237224_", "_237226_",
-  "_237344_", "_237346_", "_237369_", "_237599_",
-  "_237601_", "_237650_", "_237653_", "_237654_",
-  "_237656_", "_237658_", "_237660_", "_237673_",
-  "_237704_", "_237706_", "_237708_", "_237710_",
-  "_237711_", "_237713_", "_237715_", "_237717_",
-  "_237719_", "_237720_", "_237721_", "_237722_",
-  "_237723_", "_237724_", "_237725_", "_237727_",
-  "_237729_", "_237731_", "_237734_", "_237736_",
-  "_237738_", "_237740_", "_237742_", "_237743_",
-  "_237745_", "_237747_", "_237749_", "_237751_",
-  "_237753_", "_238057_", "_238064_", "_238072_",
-  "_238076_", "_238087_", "_238088_", "_238090_",
-  "_238091_", "_238094_", "_238104_", "_238111_",
-  "_238114_", "_238115_", "_238118_", "_238813_",
-  "_238818_", "_238819_", "_238823_", "_238824_",
-  "_238828_", "_238830_", "_238834_", "_238835_",
-  "_238837_", "_238839_", "_238844_", "_238848_",
-  "_238850_", "_238851_", "_238853_", "_238855_",
-  "_238856_", "_238858_", "_238860_", "_238861_",
-  "_238865_", "_238866_", "_238869_", "_238871_",
-  "_238873_", "_238878_", "_238883_", "_238886_",
-  "_238887_", "_238890_", "_238892_", "_238894_",
-  "_238897_", "_238900_", "_238902_", "_238904_",
-  "_238906_", "_238908_", "_238909_", "_238911_",
-  "_238912_", "_238913_", "_238915_", "_238917_",
-  "_238919_", "_238922_", "_238927_", "_238931_",
-  "_238933_", "_238934_", "_238936_", "_238938_",
-  "_238940_", "_238942_", "_238944_", "_238945_",
-  "_238949_", "_238951_", "_238952_", "_238954_",
-  "_238956_", "_238958_", "_238962_", "_238963_",
-  "_238965_", "_238967_", "_238973_", "_238978_",
-  "_238980_", "_238981_", "_238983_", "_238984_",
-  "_238985_", "_238988_", "_238990_", "_238993_",
-  "_238994_", "_238995_", "_238997_", "_239001_",
-  "_239004_", "_239006_", "_239008_", "_239010_",
-  "_239012_", "_239014_", "_239019_", "_239024_",
-  "_239027_", "_239028_", "_239031_", "_239033_",
-  "_239034_", "_239037_", "_239038_", "_239040_",
-  "_239043_", "_239045_", "_239047_", "_239048_",
-  "_239049_", "_239050_", "_239055_", "_239056_",
-  "_239058_", "_239060_", "_239062_", "_239068_",
-  "_239072_", "_239074_", "_239075_", "_239077_",
-  "_239078_", "_239079_", "_239081_", "_239082_",
-  "_239084_", "_239087_", "_239089_", "_239090_",
-  "_239092_", "_239094_", "_239097_", "_239100_",
-  "_239102_", "_239105_", "_239107_", "_239110_",
-  "_239114_", "_239118_", "_239120_", "_239121_",
-  "_239123_", "_239125_", "_239126_", "_239128_",
-  "_239130_", "_239132_", "_239133_", "_239136_",
-  "_239139_", "_239141_", "_239143_", "_239146_",
-  "_239148_", "_239151_", "_239153_", "_239155_",
-  "_239157_", "_239161_", "_239165_", "_239167_",
-  "_239168_", "_239170_", "_239709_", "_239823_",
-  "_239825_", "_239827_", "_239829_", "_239831_",
-  "_239832_", "_239834_", "_239835_", "_239837_",
-  "_239838_", "_239839_", "_239840_", "_240959_",
-  "_241310_", "_241317_", "place14578", "place14689",
-  "place14715", "place14794", "place14795", "place14796",
-  "place14831", "place14832", "place14833", "place14834",
-  "place14870", "place14880", "place15204", "place15224",
-  "place15242", "place15609", "place15610", "place15611",
-  "place15612", "place15703", "place17141", "place17173",
-  "place17520", "place17574", "place17595", "place17613",
-  "place17634", "place17635", "place18042", "place18043",
-  "place18194", "place18290", "place18291", "place18292",
-  "place18293", "place18685", "place18694", "place18695",
-  "place18696", "place19752", "place19753", "place19754",
+  "_235963_", "_236844_", "_237220_", "_237223_",
+  "_237224_", "_237226_", "_237344_", "_237346_",
+  "_237369_", "_237599_", "_237601_", "_237650_",
+  "_237653_", "_237654_", "_237656_", "_237658_",
+  "_237660_", "_237673_", "_238057_", "_238064_",
+  "_238072_", "_238076_", "_238087_", "_238088_",
+  "_238090_", "_238091_", "_238094_", "_238104_",
+  "_238111_", "_238114_", "_238115_", "_238118_",
+  "_238813_", "_238818_", "_238819_", "_238823_",
+  "_238824_", "_238828_", "_238830_", "_238834_",
+  "_238835_", "_238837_", "_238839_", "_238844_",
+  "_238848_", "_238850_", "_238851_", "_238853_",
+  "_238855_", "_238856_", "_238858_", "_238860_",
+  "_238861_", "_238865_", "_238866_", "_238869_",
+  "_238871_", "_238873_", "_238878_", "_238883_",
+  "_238886_", "_238887_", "_238890_", "_238892_",
+  "_238894_", "_238897_", "_238900_", "_238902_",
+  "_238904_", "_238906_", "_238908_", "_238909_",
+  "_238911_", "_238912_", "_238913_", "_238915_",
+  "_238917_", "_238919_", "_238922_", "_238927_",
+  "_238931_", "_238933_", "_238934_", "_238936_",
+  "_238938_", "_238940_", "_238942_", "_238944_",
+  "_238945_", "_238949_", "_238951_", "_238952_",
+  "_238954_", "_238956_", "_238958_", "_238962_",
+  "_238963_", "_238965_", "_238967_", "_238973_",
+  "_238978_", "_238980_", "_238981_", "_238983_",
+  "_238984_", "_238985_", "_238988_", "_238990_",
+  "_238993_", "_238994_", "_238995_", "_238997_",
+  "_239001_", "_239004_", "_239006_", "_239008_",
+  "_239010_", "_239012_", "_239014_", "_239019_",
+  "_239024_", "_239027_", "_239028_", "_239031_",
+  "_239033_", "_239034_", "_239037_", "_239038_",
+  "_239040_", "_239043_", "_239045_", "_239047_",
+  "_239048_", "_239049_", "_239050_", "_239055_",
+  "_239056_", "_239058_", "_239060_", "_239062_",
+  "_239068_", "_239072_", "_239074_", "_239075_",
+  "_239077_", "_239078_", "_239079_", "_239081_",
+  "_239082_", "_239084_", "_239087_", "_239089_",
+  "_239090_", "_239092_", "_239094_", "_239097_",
+  "_239100_", "_239102_", "_239105_", "_239107_",
+  "_239110_", "_239114_", "_239118_", "_239120_",
+  "_239121_", "_239123_", "_239125_", "_239126_",
+  "_239128_", "_239130_", "_239132_", "_239133_",
+  "_239136_", "_239139_", "_239141_", "_239143_",
+  "_239146_", "_239148_", "_239151_", "_239153_",
+  "_239155_", "_239157_", "_239161_", "_239165_",
+  "_239167_", "_239168_", "_239170_", "_239709_",
+  "_240959_", "_241310_", "_241317_", "place14794",
+  "place14795", "place14796", "place14831", "place14832",
+  "place14833", "place14834", "place14870", "place14880",
+  "place15204", "place15224", "place15609", "place15610",
+  "place15611", "place15612", "place15703", "place17141",
+  "place17520", "place17595", "place17613", "place17634",
+  "place17635", "place18194", "place18290", "place18291",
+  "place18292", "place18293", "place18685", "place18694",
+  "place18695", "place18696", "place19752", "place19753",
+  "place19754",
 ]
 
 # own targets of the ECO, set before its first run: cells added at most twice the 919 cells of the

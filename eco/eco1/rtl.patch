@@ -135,18 +135,17 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
  
    typedef enum logic [2:0] {
      IDLE,
-@@ -66,7 +73,9 @@
-   logic [1:0]  host_pipe;
+@@ -67,6 +74,9 @@
  
    logic        rx_valid;
--  logic [31:12] rx_data;
-+  logic [31:0] rx_data;
+   logic [31:12] rx_data;
 +  logic [11:0] rx_check;
++  logic        rx_field_ok;
 +  (* keep *) logic rx_check_ok;  // one net, so that a patch of the routed netlist can gate the response code with it
    logic        rx_code_valid;
    logic        rx_match;
    logic        rx_ack;
-@@ -83,6 +92,7 @@
+@@ -83,6 +93,7 @@
    logic [7:0]  nack_count;
    logic [7:0]  timeout_count;
    logic [7:0]  drop_count;
@@ -154,12 +153,15 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
  
    // message fields
    assign has_payload = (kind == TYPE_TAPS);
-@@ -161,12 +171,24 @@
+@@ -159,14 +170,31 @@
+     if (!rst_n) begin
+       rx_valid <= 1'b0;
        rx_data <= '0;
++      rx_field_ok <= 1'b0;
      end else begin
        rx_valid <= bc_rx_valid & bc_rx_ready;
--      rx_data <= bc_rx_data[31:12];
-+      rx_data <= bc_rx_data;
+       rx_data <= bc_rx_data[31:12];
++      rx_field_ok <= (rx_check == bc_rx_data[11:0]);
      end
    end
  
@@ -167,13 +169,16 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
 +  // The serial CRC (polynomial 0x391, initial value 0xFFF, most significant bit first) is written as
 +  // its matrix: check bit i is the parity of the payload bits in row i, inverted where the constant
 +  // has a one. Each bit is then a balanced tree of at most 13 inputs instead of a 20-step chain.
++  // The check is made on the word at the port and registered beside it, so that rx_field_ok holds
++  // the result for the word in rx_data in every cycle, its reset value included (a word of zeros
++  // fails the check), and the response decode reads a register, not the check logic.
 +  always_comb begin
 +    for (int bit_index = 0; bit_index < 12; bit_index++) begin
-+      rx_check[bit_index] = CHECK_CONSTANT[bit_index] ^ (^(rx_data[31:12] & CHECK_ROWS[20*bit_index +: 20]));
++      rx_check[bit_index] = CHECK_CONSTANT[bit_index] ^ (^(bc_rx_data[31:12] & CHECK_ROWS[20*bit_index +: 20]));
 +    end
 +  end
 +
-+  assign rx_check_ok = check_disable | (rx_check == rx_data[11:0]);
++  assign rx_check_ok = check_disable | rx_field_ok;
 +
    assign rx_code_valid = (rx_data[31:28] == CODE_ACK) | (rx_data[31:28] == CODE_NACK);
 -  assign rx_match = rx_valid & rx_code_valid & (state != IDLE)
@@ -181,7 +186,7 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
                    & (rx_data[27:24] == {2'b00, lane})
                    & (rx_data[23:16] == sequence_number)
                    & (rx_data[15:12] == kind);
-@@ -294,6 +316,7 @@
+@@ -294,6 +322,7 @@
        nack_count <= '0;
        timeout_count <= '0;
        drop_count <= '0;
@@ -189,7 +194,7 @@ diff -ruN a/rtl/tte_tap_transfer.sv b/rtl/tte_tap_transfer.sv
      end else begin
        if (retry & !give_up & (resend_count != 8'hFF)) begin
          resend_count <= resend_count + 8'd1;
-@@ -307,9 +330,13 @@
+@@ -307,9 +336,13 @@
        if (rx_drop & (drop_count != 8'hFF)) begin
          drop_count <= drop_count + 8'd1;
        end
