@@ -305,6 +305,6 @@ Implementation
 
 ``tte_crc16`` advances its 16-bit register by one 32-bit word per cycle. Each next-state bit is one XOR tree over the 48 bits of the old register and the word. The trees are computed at elaboration by running the 32 serial steps on bit masks, so that no chain of 32 steps is built. ``clear`` starts a new CRC from 0xFFFF, and with ``enable`` in the same cycle the word goes into the new CRC.
 
-The check is a function of the registered bits [31:12] that runs the 20 serial steps of the CRC at elaboration, so synthesis builds a fixed XOR for each check bit. Each check bit is the XOR of 7 to 13 payload bits, inverted where the initial value sets it. With the received bit each compare is an XOR tree of at most 14 inputs, four levels of XOR2, and the 12 results meet in one AND. This is estimated at about 2 ns at the slow corner ahead of the existing match, within one core cycle.
+The check is a function of bits [31:12] that runs the 20 serial steps of the CRC at elaboration, so synthesis builds a fixed XOR for each check bit. Each check bit is the XOR of 7 to 13 payload bits, inverted where the initial value sets it. With the received bit each compare is an XOR tree of at most 14 inputs, four levels of XOR2, and the 12 results meet in one AND. The check is made on the word at ``bc_rx_data`` and its result is registered in one flop, ``rx_field_ok``, in the same edge that registers bits [31:12] in ``rx_data``, so that it always holds the result for the word in ``rx_data``; its reset value is 0, the result for a word of zeros. ``check_disable`` is ORed after that flop. The response match thus reads two registers and one gate more than in release 1.1. A check made on the registered word, tried first in the ECO, put eight levels of unsized check logic (3.5 ns at the slow corner) ahead of the 4.2 ns of the existing match and missed setup by 1.14 ns (run eco1b).
 
-In release 1.1, synthesised with Yosys (``read_slang``, mapped by ABC to the slow-corner library), the tap transfer with the CRC and the wrapper's read-data register has 1,136 cells, of which 251 are flip-flops. The 64 flip-flops that keep the taps from the ``send`` cycle to the build are the largest item, because ``taps_q`` is only valid in that cycle. All 32 response inputs and ``bc_tx_data`` are registered at the port, so the 4.0 ns budgets of the north ports see one register each and no logic. Release 1.1 registered only bits [31:12] of a response, and release 1.2 adds the 12 port flops of the check field.
+In release 1.1, synthesised with Yosys (``read_slang``, mapped by ABC to the slow-corner library), the tap transfer with the CRC and the wrapper's read-data register has 1,136 cells, of which 251 are flip-flops. The 64 flip-flops that keep the taps from the ``send`` cycle to the build are the largest item, because ``taps_q`` is only valid in that cycle. In release 1.1 bits [31:12] of a response and ``bc_tx_data`` are registered at the port, so the 4.0 ns budgets of the north ports see one register each and no logic, and bits [11:0] are not read. In release 1.2 the 32 inputs of ``bc_rx_data`` also feed the check logic ahead of ``rx_field_ok`` within their 4.0 ns budget.

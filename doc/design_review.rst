@@ -127,8 +127,8 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
    * - E3
      - Release 1.1 registers only bits [31:12] of a response at the port. The plan took bits [11:0] as registered already and counted 9 new flops. The 12 pins gain a load and setup and hold arcs that the chip top has never timed, and a top that ties them off, as release 1.1 allowed, fails every response.
      - medium
-     - 12 port flops for bits [11:0] at the north pins, listed as added cells in the ECO's sign-off configuration, which no longer allows ``bc_rx_data[11:0]`` to be unread. New views go with the release, and the chapter Integration notes states that the top must drive the 12 pins.
-     - the 12 port flops listed as added cells in the frozen check of the ECO's sign-off configuration, the model check on the views of release 1.2, and the top-level bench, whose far end sends the check field
+     - The check is made on the word at the port and its result registered in one flop, ``rx_field_ok``, beside the response register (chapter Back channel, Implementation), listed as an added cell in the ECO's sign-off configuration, which no longer allows ``bc_rx_data[11:0]`` to be unread. The 12 port flops of the plan, tried first, put the check logic ahead of the response match, which then missed setup (run eco1b). New views go with the release, and the chapter Integration notes states that the top must drive the 12 pins and that all 32 inputs now see the check logic.
+     - the added register listed in the frozen check of the ECO's sign-off configuration, the model check on the views of release 1.2, and the top-level bench, whose far end sends the check field
    * - E4
      - The check is affine in the payload, so an initial value other than zero does not by itself reject the format of release 1.1. With the standard polynomial 0x80F and the initial value 0xFFF, the release 1.1 words 0x80403000 and 0x82C12000 carry a correct check of zero. With 0x80F every initial value lets some release 1.1 word pass.
      - low
