@@ -147,6 +147,6 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
 
 The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
 
-The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the 21 added registers among its exceptions, passed in run eco1. The model check of the views of release 1.2 has not run, because the ECO has not yet closed timing (run eco1).
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the added registers among its exceptions, passed in runs eco1 (21 registers) and eco1c (10 registers, the check registered at the port). The model check of the views of release 1.2 has not run, because the ECO has not yet closed timing (runs eco1, eco1b and eco1c).
 
 At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh`` (``make eco1-own-frozen-cases``, run in CI) requires these failures on release 1.1.

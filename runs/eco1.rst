@@ -1,16 +1,38 @@
-Run eco1: ECO 1 on the routed database of release 1.1
-======================================================
+Runs eco1, eco1b and eco1c: ECO 1 on the routed database of release 1.1
+=======================================================================
 
-Run eco1 is ``make eco1 THREADS=8`` in the main build folder, whose release 1.1 stages are a copy
-of run clean2's, the database of release 1.1 (run clean3 showed that a rebuild can differ from it a
-little). The patches are ``eco/eco1/rtl.patch`` (check field, ``MSG_CONTROL`` [24], ``MSG_CHECK``),
-``eco/eco1/capture.patch`` (window capture cancel) and ``eco/eco1/tb.patch`` (benches). The last
-pass ran at commit a1e94b2. It did not close timing: the repair rounds do not converge, the
-closing round stopped with an error, and no final database, views or sign-off of the ECO exist.
-Release 1.2 is not made.
+ECO 1 was tried three times, each attempt a different answer to what the one before found. None
+closed timing or met the ECO's own rerouted-nets goal, so no final database, views or sign-off of
+the ECO exist and release 1.2 is not made. The patches are ``eco/eco1/rtl.patch`` (check field,
+``MSG_CONTROL`` [24], ``MSG_CHECK``), ``eco/eco1/capture.patch`` (window capture cancel) and
+``eco/eco1/tb.patch`` (benches).
+
+=========  =======  ==================================  ============  ===============  ===========
+attempt    commit   patch                               worst setup   after repair on  nets
+                                                        on routed     extracted wires  rerouted
+                                                        wires                          (goal 1,544)
+=========  =======  ==================================  ============  ===============  ===========
+eco1       a1e94b2  cones copied, tap transfer's state  -0.962 ns     +0.05 ns, then   2,932
+                    logic included                      (round 1),    -0.746 and
+                                                        -1.270 ns     -1.270 ns once
+                                                        (closing)     routed again
+eco1b      9d678af  check over the registered word,     -1.144 ns     -0.670 ns        2,329
+                    response code gated in place        (round 1)                      (route stage)
+eco1c      de92511  check on the word at the port,      -1.915 ns     -0.344 ns, then  2,231
+                    registered in ``rx_field_ok``       (round 1),    -0.064 ns        (round 1)
+                                                        -1.071 ns
+                                                        (round 2)
+=========  =======  ==================================  ============  ===============  ===========
+
+Attempt 1: run eco1
+-------------------
+
+Run eco1 is ``make eco1 THREADS=8`` in the main build folder, whose release 1.1 stages were a copy
+of run clean2's, the database of release 1.1. The last pass ran at commit a1e94b2. It did not close
+timing: the repair rounds do not converge, and the closing round stopped with an error.
 
 Patch stage
------------
+~~~~~~~~~~~
 
 The patched RTL is synthesised with the base flow's settings (115 s). The patch stage lists the
 database, and ``scripts/eco1_patch.py`` finds the 21 added registers
@@ -53,7 +75,7 @@ The same check on the database of release 1.1 against the patched netlist fails,
 (76 of 7,264 registers differ, ``u_reg_bridge.response_data[0]`` first).
 
 Routing and repair
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The route stage makes each changed net again inside the incremental router's session, repairs slew
 and setup on placement estimates with every cell of release 1.1 away from the changed nets held,
@@ -83,15 +105,15 @@ Four things went wrong before the stages ran through, each fixed in the flow:
 
 The last pass, at a1e94b2:
 
-=============================  ===============  ================  ===============  ======
-stage                          setup before     setup after       hold after       time
-                               (routed wires)   repair (estimate)  repair          (s)
-=============================  ===============  ================  ===============  ======
-route (placement estimates)    (not routed)     -0.618 ns [#]_    (not repaired)   1,479
-repair round 1                 -0.962 ns        +0.054 ns         +0.051 ns        981
-repair round 2                 -0.746 ns        +0.053 ns         +0.051 ns        962
-closing round                  -1.270 ns        stopped           (not reached)    --
-=============================  ===============  ================  ===============  ======
+=============================  ===============  =================  ===============  ======
+stage                          setup before     setup after        hold after       time
+                               (routed wires)   repair (estimate)  repair           (s)
+=============================  ===============  =================  ===============  ======
+route (placement estimates)    (not routed)     -0.618 ns [#]_     (not repaired)   1,479
+repair round 1                 -0.962 ns        +0.054 ns          +0.051 ns        981
+repair round 2                 -0.746 ns        +0.053 ns          +0.051 ns        962
+closing round                  -1.270 ns        stopped            (not reached)    --
+=============================  ===============  =================  ===============  ======
 
 .. [#] On ``scan_out[9]``, a path of release 1.1 that placement estimates misjudge.
 
@@ -133,8 +155,8 @@ nets rerouted      2,932     at most 1,544 (2%)      missed (3.8%)
 The patch itself changes 1,532 nets, and the detailed router routes neighbouring nets again in the
 crowded centre, so the 2% goal is missed with this flow even before timing closes.
 
-What remains
-------------
+What attempt 1 left
+~~~~~~~~~~~~~~~~~~~
 
 The functional part of the ECO is complete and checked: the patched RTL passes the whole bench,
 coverage (99.2% of lines, 96.5% of branches) and mutants (28 of 30 and 20 of 20, survivors 12 and
@@ -152,3 +174,155 @@ does not route neighbours again. A full re-implementation from the
 patched RTL would close timing as release 1.1 did, at the cost of moving every cell and of a new
 sign-off of the whole block; it is the better route if the ECO cannot meet both the timing and the
 2% goal within three well-founded attempts, of which this run is the first.
+
+Start database of the later attempts: run rebuild1
+--------------------------------------------------
+
+Run rebuild1 is ``make gds THREADS=8`` in an empty build folder at commit e43b0c4, whose frozen
+flow scripts are those of release 1.1. Its final database equals that of run clean2 byte for byte
+(SHA-256 5fb440ebb865...), so attempts 2 and 3 start from the database of release 1.1 itself.
+Stage times in s, with other runs on the machine from detailed routing on: synth 155, floorplan 10,
+scan 2, pdn 12, place_global 558, place 43, scan_stitch 116, cts 218, route_global 575,
+route_detail 2,471, eco_1 1,732, eco_2 1,358, eco_sizing_1 1,341, eco_sizing_2 680, final 98,
+gds 12.
+
+Attempt 2: run eco1b, the response code gated in place
+------------------------------------------------------
+
+Attempt 1 copied the tap transfer's state logic because every one of its registers lies behind the
+response match. Run eco1b (commit 9d678af) keeps that logic: the patched RTL keeps the check result
+``rx_check_ok`` as one net (a ``keep`` attribute), the patch stage copies only its cone, and an AND
+gate of it and the output of ``rx_data[31]`` takes over that register's loads of release 1.1
+(``eco/eco1/gated_registers.txt``; the scan path stays on the register). A failing response then
+reads as a code that is neither ACK nor NACK, which the existing decode drops, as release 1.2
+specifies; the equivalence check proves it register by register.
+
+==========================================  =========
+patch stage, run eco1b                      count
+==========================================  =========
+endpoints moved (D pins and gate enables)   105
+gates copied                                654
+registers added                             21
+loads of ``rx_data[31]`` gated              2
+cells added / removed                       701 / 413
+nets changed                                1,173
+==========================================  =========
+
+The patched database was proved equal to the patched RTL before routing (``make eco1-equiv``:
+7,285 registers, 6 of 6 items). The route stage took 2,408 s with other runs on the machine. The
+frozen check on its database (``--only frozen``, with the exception list of attempt 1, whose
+names no longer all match, so the check itself failed on that list) gave cells added 809, removed
+404, resized 26, moved 0 and nets rerouted 2,329, against the goal of 1,544: the detailed router
+routed about 1,150 neighbouring nets again.
+
+Setup missed by 1.144 ns on the routed wires (start of repair round 1, hold -0.072 ns), at
+``u_tap_transfer.word[1]``, from ``rx_data[22]`` through the copied check and the response decode
+of release 1.1 (slow corner, extracted)::
+
+    rx_data[22] clock to Q, 0.106 pF, slew 0.675 ns       0.793
+    three XNOR2 levels of the check bit                   1.379
+    AND2, NOR4, NAND4, NOR4, OR2 (compare, disable)       1.730
+    eco1_gate_675 (AND2)                                  0.424
+    16 levels of the response decode of release 1.1       4.175
+    arrival 10.941 ns, required 9.797 ns                 -1.144
+
+The copied check logic, unsized, put 3.5 ns ahead of a decode that release 1.1 had sized to meet
+the cycle with its own margin. Repair round 1 on extracted wires reached -0.670 ns (5 cells
+resized, 20 pins swapped) with every cell of release 1.1 off the changed nets held. The run was
+stopped there: with the decode held, sizing alone could not win back 1.1 ns, so the check was
+moved ahead of a register instead (attempt 3).
+
+Holding the wires of untouched nets
+-----------------------------------
+
+The sign-off tool's notes on ECOs give a way to keep the router off untouched nets: make each such
+net special, with its shapes as special wires, route the changed nets, and take the special wires
+away again. It was tried on copies of the routed database of release 1.1 (run rebuild1,
+``8_route.odb``) with a scratch script, not committed: the wires of the 682 signal nets driven from
+a 150 um square at the die centre were removed, and the 76,425 other routed signal nets were held.
+
+- In the run that finished, detailed routing took 511 s, stopped at 39 violations (37 Metal2
+  spacing, 2 shorts) against held wires after its fifth iteration, and every held net came back
+  with its wires unchanged: of 77,119 signal nets exactly the 682 differ. The remaining violations
+  would need the nets that the router's report names to be released and routed again.
+- Three more runs of the same kind, read from the ``.odb`` as that one was, stopped with a
+  segmentation fault in the router's write-back of pin access points
+  (``drt::io::Writer::updateDbAccessPoints``); one with the stored access points cleared first
+  finished, but every held net had lost its wires. The same notes say that the method works from
+  a DEF and crashes from an ``.odb``; the route from a DEF, with the routed changed nets spliced
+  back, was not tried in this session.
+
+Attempt 3: run eco1c, the check registered at the port
+------------------------------------------------------
+
+Run eco1c (``make eco1 THREADS=8`` in the main build folder at commit de92511, on the database of
+run rebuild1) makes the check on the word at ``bc_rx_data`` and registers its result in
+``rx_field_ok`` beside the response register, so that the response decode reads a register and one
+AND gate more than in release 1.1 (chapter Back channel, Implementation). The block behaves as
+before, cycle for cycle: a sign-off run of the patched RTL at that commit (``--only
+lock,design,bench,coverage,mutants``) passed the bench (20 of 20 runs), coverage (99.2% of lines,
+96.5% of branches) and mutants (28 of 30 and 20 of 20, survivors 12 and 26 as before).
+
+==========================================  =========
+patch stage, run eco1c                      count
+==========================================  =========
+endpoints moved (D pins and gate enables)   105
+gates copied                                645
+registers added                             10
+port buffers of ``bc_rx_data[11:0]``        12
+clock leaf buffers                          3
+loads of ``rx_data[31]`` gated              2
+cells added / removed                       680 / 413
+nets changed                                1,145
+==========================================  =========
+
+Stage times in s: synth 151, patch 38, equivalence 47 (PASS, 7,285 registers), route 2,728,
+repair round 1 1,723 (with other runs on the machine). After repair round 1 the frozen and
+equivalence checks passed (``--only frozen,equiv -D database=build/eco1/9_eco_1``)::
+
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  frozen       7 of 7 items passed, 160 s
+    figures: cells_added 746, cells_removed 404, cells_resized 15, cells_moved 0, nets_rerouted 2231
+
+The response decode now meets timing. What misses is the new port path: the word arrives at
+4.0 ns after the clock at the port registers, and release 1.1 put a hold delay cell and a small
+input buffer ahead of every response register, which now drive the check as well (start of repair
+round 2, slow corner, extracted, clock of the port registers 2.314 ns)::
+
+    input external delay                                  6.314
+    hold22332 (dlygate4sd3_1), release 1.1                0.588
+    input21370 (buf_1), release 1.1, 0.136 pF             0.699
+    check: two XNOR2, XOR2, A221OI, NAND3B, OR4, NOR4     2.955
+    arrival 10.562 ns, required 9.491 ns                 -1.071
+
+Round 1 repaired the path from -1.915 to -0.344 ns on extracted wires and round 2 from -1.071 to
+-0.064 ns; each time the changed nets, routed again, gave back most of the gain. The other misses at
+the start of round 2 were three bits of the register bridge's read data (-0.29 ns at most, cones
+copied for ``MSG_CHECK``), repaired in the same round. Hold met (+0.055 ns) in both rounds.
+
+What remains
+------------
+
+The functional part of ECO 1 is complete and checked (specification, patches, bench, coverage,
+mutants, the new cases against the frozen RTL, equivalence of the patched database before and after
+the repair rounds, the frozen check with its listed exceptions and no start cell moved). Timing and
+the rerouted-nets goal are not met after three attempts, and both stand in ``signoff/pending`` with
+their best figures:
+
+- Setup: best -1.071 ns on routed wires and -0.064 ns after repair on extracted wires (eco1c, round
+  2), on the port path to ``rx_field_ok``. Of its 4.0 ns budget, release 1.1's hold delay and input
+  buffer take 1.3 ns before the check begins, and the repair rounds, which may only size and buffer
+  the copied cells, lose much of each gain when the changed nets are routed again. Not yet tried: a
+  buffer beside each ``bc_rx_data`` pin, on the port net ahead of the hold delay, that drives the
+  check alone (the check's own depth leaves the hold margin), which takes about 1.3 ns out of the
+  path.
+- Rerouted nets: best 2,231 against 1,544. The patch changes 1,145 nets itself, and the detailed
+  router routes about as many neighbours again. Holding the untouched wires (above) is the way to
+  the goal; from the ``.odb`` it crashed or lost wires in four of five runs, and the route from a DEF
+  that the sign-off tool's notes give is the next step.
+
+A full re-implementation from the patched RTL would close timing with the margins of release 1.1,
+but it moves every cell, so it cannot pass this configuration's frozen check and needs a new
+sign-off of the whole block. With the port path now the only miss and a known cause, one more ECO
+attempt with the pin-side buffer and held wires is the better next step; if that misses, the
+re-implementation is the better route.

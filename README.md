@@ -6,21 +6,21 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed: its repair rounds do not converge on timing (worst setup slack -1.27 ns after the second round, on copied state logic of the tap transfer), and it routes 2,932 nets again against its own goal of at most 1,544. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`. Run eco1 (`runs/eco1.rst`) gives the figures and what is to be tried next.
+Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed after three attempts (runs eco1, eco1b and eco1c, `runs/eco1.rst`). The best attempt, eco1c, keeps the tap transfer's logic of release 1.1 and makes the check on the word at the port, and its response decode meets timing; what misses is the new port path from `bc_rx_data` through release 1.1's hold delay and input buffer and the check logic to `rx_field_ok`: -1.071 ns on routed wires at the start of repair round 2, -0.064 ns after that round's repair on extracted wires. The ECO also routes 2,231 nets again (after repair round 1) against its own goal of at most 1,544. Both stand in `signoff/pending` with their best figures. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`.
 
 What ECO 1 holds and what passed:
 
-- The specification of release 1.2: response bits [11:0] carry a CRC-12 check (polynomial 0x391, initial value 0xFFF; the ACK of `TRAIN_REQ` on lane 0 with sequence 0 is 0x80001767), whose minimum distance over all 2^20 payloads is 6 and which no release 1.1 response passes (`make check-response-code`, and `make check-response-code-faults` on two weak codes). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014, and `MSG_CONTROL` [24] (check_disable, reset value still 0x002307D0) gives release 1.1's behaviour. It also carries a fix of the window capture: a buffer flush cancels an armed or running capture, which closes the stale `capture_done` hazard (reached at P = 48 with short lengths) and a window left armed that held the register port (design review, E5 and E6).
-- The patches `eco/eco1/rtl.patch`, `capture.patch` and `tb.patch`, applied by make to a copy in `build/eco1`. On the patched RTL the whole bench passes with the new cases, coverage is 99.2% of lines and 96.5% of branches, and mutants 28 of 30 and 20 of 20 (survivors 12 and 26, as in release 1.1), in a sign-off run of the lock, design, bench, coverage and mutants checks. The new cases fail on the frozen RTL where they should (`make eco1-own-frozen-cases`, run in CI).
-- The ECO flow (`make eco1`): 898 gates and 21 registers copied from the resynthesised netlist into the final database of release 1.1 at 123 endpoints (109 register D pins and 14 clock-gate enables), 591 cells removed, no cell of release 1.1 moved. The patched database is proved equal to the patched RTL before routing (`make eco1-equiv`) and after the repair rounds, and the frozen check passes with its 616 listed exceptions.
+- The specification of release 1.2: response bits [11:0] carry a CRC-12 check (polynomial 0x391, initial value 0xFFF; the ACK of `TRAIN_REQ` on lane 0 with sequence 0 is 0x80001767), whose minimum distance over all 2^20 payloads is 6 and which no release 1.1 response passes (`make check-response-code`, and `make check-response-code-faults` on two weak codes). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014, and `MSG_CONTROL` [24] (check_disable, reset value still 0x002307D0) gives release 1.1's behaviour. The check is made on the word at the port and registered in `rx_field_ok` beside the response register (chapter Back channel, Implementation). It also carries a fix of the window capture: a buffer flush cancels an armed or running capture, which closes the stale `capture_done` hazard (reached at P = 48 with short lengths) and a window left armed that held the register port (design review, E5 and E6).
+- The patches `eco/eco1/rtl.patch`, `capture.patch` and `tb.patch`, applied by make to a copy in `build/eco1`. On the patched RTL of commit `de92511` the whole bench passes with the new cases (20 of 20 runs), coverage is 99.2% of lines and 96.5% of branches, and mutants 28 of 30 and 20 of 20 (survivors 12 and 26, as in release 1.1), in a sign-off run of the lock, design, bench, coverage and mutants checks. The new cases fail on the frozen RTL where they should (`make eco1-own-frozen-cases`, run in CI).
+- The ECO flow (`make eco1`), run eco1c: 645 gates and 10 registers copied from the resynthesised netlist into the final database of release 1.1 at 105 endpoints, an AND gate in front of the loads of `rx_data[31]` (`eco/eco1/gated_registers.txt`) so that a failing response reads as neither ACK nor NACK to the decode of release 1.1, 413 cells removed, no cell of release 1.1 moved. The patched database is proved equal to the patched RTL before routing (`make eco1-equiv`) and after repair round 1, and the frozen check passes there with its 417 listed exceptions (cells added 746, removed 404, resized 15, moved 0).
 
-Run clean3 rebuilt release 1.1 from a clean checkout of `b63a312` (`runs/clean3.rst`). Its database differs from the released one from scan stitching on, because that stage removes buffers in the order of a sort of object handles, and it passed every check of the sign-off command but the record check (14,742 excepted endpoints against 14,744 recorded) and all 14 own scripts. The frozen flow scripts were not changed, so a rebuild of release 1.1 is not always bit for bit.
+Run rebuild1 (`make gds` in an empty build folder at commit `e43b0c4`) rebuilt release 1.1's final database byte for byte equal to run clean2's, and the ECO attempts eco1b and eco1c start from it. Run clean3, from a clean checkout of `b63a312`, had built a different database from scan stitching on (that stage removes buffers in the order of a sort of object handles) and passed every check of the sign-off command but the record check (14,742 excepted endpoints against 14,744 recorded) and all 14 own scripts; so a rebuild of release 1.1 is not always bit for bit. The frozen flow scripts were not changed.
 
 Release 1.1 is the database that `make` builds from commit `2d45c95`, handed over with the views of `make views`. Run clean2 built it with one `make signoff THREADS=8` from a clean checkout of that commit in 9,215 s: every stage, the sign-off command (run signoff11, **SIGNOFF PASS**, 30 checks with the lock check) and every own script passed, the model and abstract checks of the hand-off views included. The block is signed off there. The release bars passed on the same database at commit `4353de6` (run signoff13, `SIGNOFF PASS tte: 30 passed`), and the kit's extra DRC rules, which the release bars leave out at this size, ran once on the same GDS (862 rules, no marker).
 
 Release 1.0 (tag `v1.0`, database of commit `02f3da7`, run clean1) passed sign-off but missed the model check at five scan inputs with long port nets, by up to 22.2 ps against 10 ps. Release 1.1 differs from it only in the ECO, which now buffers every input pin whose port net reaches a load more than 150 um away (14 of the 16 scan inputs); the models now lie within 1.6 ps of flat timing at every port, mode and corner. The RTL is the same.
 
-The table gives release 1.1. Its figures come from the database of run clean2 (commit `2d45c95`) and name their run; the figures of ECO 1 above come from run eco1 at commit `a1e94b2`. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
+The table gives release 1.1. Its figures come from the database of run clean2 (commit `2d45c95`) and name their run; the figures of ECO 1 above come from run eco1c at commit `de92511`. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The table gives release 1.1. Its figures come from the database of run clean2 (c
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: ECO 1 (timing closure and the rerouted-nets goal, above). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
+Open items: ECO 1 (timing closure and the rerouted-nets goal, above; the next attempt is a buffer beside each `bc_rx_data` pin that drives the check ahead of the hold delay, and routing of the changed nets with the untouched wires held, from a DEF as the sign-off tool's notes give; if that misses, a full re-implementation from the patched RTL is the better route). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
 
 ### Outline
 
@@ -95,6 +95,6 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `constraints/` | SDC for `func` and `shift` over one interface file |
 | `flow/`, `scripts/` | the OpenROAD stages and the checks of the flow's own |
 | `signoff/` | the sign-off configurations (`tte.toml` for release 1.1, `tte_eco1.toml` for ECO 1) and the locked limits |
-| `eco/eco1/` | the patches of ECO 1 (RTL, window capture fix, benches), its bench runs and the registers that the patch adds or changes |
+| `eco/eco1/` | the patches of ECO 1 (RTL, window capture fix, benches), its bench runs and the registers that the patch adds, changes or gates |
 | `doc/` | the specification (reStructuredText) |
 | `runs/` | the runs table, one record per run, and the layout picture |
