@@ -74,28 +74,17 @@ proc pin_net {name pin} {
   return [$iterm getNet]
 }
 
-# An input port's own net ends at its input buffer and hold delay, so logic joins the net behind them.
+# Copied logic reads an input port through a buffer of its own beside the pin, on the port net
+# ahead of release 1.1's hold delay and input buffer, which keep their loads. On bc_rx_data those two
+# took 1.3 ns of the 4.0 ns port budget ahead of the check in run eco1c; the check's own depth gives
+# the hold margin that the delay gives the port register.
 proc port_net {name} {
   set port [$::block findBTerm $name]
   if {$port eq "NULL"} {
     error "no port $name"
   }
-  set net [$port getNet]
-  if {[signal_loads $net] == 0} {
-    set ::bare_ports($name) $net
-    return [new_net ${::prefix}_[string map {[ _ ] {}} $name]_buffered]
-  }
-  while {[signal_loads $net] == 1} {
-    set load ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        set load [$iterm getInst]
-      }
-    }
-    if {![regexp {^sg13g2_(buf_|dlygate)} [[$load getMaster] getName]]} break
-    set net [[$load findITerm X] getNet]
-  }
-  return $net
+  set ::port_nets($name) [$port getNet]
+  return [new_net ${::prefix}_[string map {[ _ ] {}} $name]_buffered]
 }
 
 proc new_flop_q {name} {
@@ -267,13 +256,13 @@ if {[catch {source $build_dir/patch_edits.tcl} message]} {
 puts "[llength $eco_flops] registers and [llength $eco_cells] cells added by the edits"
 
 # port buffers
-# An added port bit gets an input buffer beside its pin, as every other input has.
-foreach name [lsort [array names bare_ports]] {
+# Every input port that copied logic reads gets a buffer beside its pin (port_net above).
+foreach name [lsort [array names port_nets]] {
   set port [$block findBTerm $name]
   set box [[lindex [$port getBPins] 0] getBBox]
-  set buffer [add_cell ${prefix}_input_[string map {[ _ ] {}} $name] sg13g2_buf_1]
+  set buffer [add_cell ${prefix}_input_[string map {[ _ ] {}} $name] sg13g2_buf_4]
   $buffer setLocation [expr {[$box xCenter] - [[$buffer getMaster] getWidth] / 2}] [expr {[$box yCenter] - 5 * $dbu}]
-  [$buffer findITerm A] connect $bare_ports($name)
+  [$buffer findITerm A] connect $port_nets($name)
   [$buffer findITerm X] connect [new_net ${prefix}_[string map {[ _ ] {}} $name]_buffered]
   set fixed_targets([$buffer getName]) 1
 }

@@ -326,3 +326,27 @@ but it moves every cell, so it cannot pass this configuration's frozen check and
 sign-off of the whole block. With the port path now the only miss and a known cause, one more ECO
 attempt with the pin-side buffer and held wires is the better next step; if that misses, the
 re-implementation is the better route.
+
+Prepared for a fourth attempt
+-----------------------------
+
+The patch stage now gives every input port that copied logic reads a buffer of its own beside the
+pin, on the port net ahead of release 1.1's hold delay and input buffer (``flow/eco1_patch.tcl``,
+``port_net``). It was run with the commit that brought it, in a build folder of its own
+(``build/eco1p``), as far as the patch stage and the equivalence check; routing and the repair rounds
+have not run. Figures on placement estimates of every net, before any repair, so estimates only:
+
+==========================================  ===============  ===============
+patched database                            eco1c            with pin buffers
+==========================================  ===============  ===============
+cells added / removed                       680 / 413        700 / 413
+nets changed                                1,145            1,165
+equivalence before routing                  PASS             PASS (56 s)
+setup to ``rx_field_ok``, slow corner       -1.596 ns        -0.139 ns
+hold to ``rx_field_ok``, fast corner        -0.116 ns        -0.130 ns
+==========================================  ===============  ===============
+
+The setup miss left is the unsized last gate of the check (``sg13g2_nor4_1``, 1.22 ns into a
+0.055 pF wire and 0.63 ns of setup at its slew), which the route stage's repair sizes; in eco1c the
+rounds repaired hold on the same path from -0.116 to +0.055 ns. The frozen exceptions are the same
+417 names.

@@ -46,7 +46,7 @@ The table gives release 1.1. Its figures come from the database of run clean2 (c
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: ECO 1 (timing closure and the rerouted-nets goal, above; the next attempt is a buffer beside each `bc_rx_data` pin that drives the check ahead of the hold delay, and routing of the changed nets with the untouched wires held, from a DEF as the sign-off tool's notes give; if that misses, a full re-implementation from the patched RTL is the better route). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
+Open items: ECO 1 (timing closure and the rerouted-nets goal, above; the next attempt is prepared in the patch stage, a buffer beside each `bc_rx_data` pin that drives the check ahead of the hold delay, which on placement estimates before repair takes the port path from -1.596 to -0.139 ns and has not been routed (`runs/eco1.rst`, Prepared for a fourth attempt), and is to be followed by routing of the changed nets with the untouched wires held, from a DEF as the sign-off tool's notes give; if that misses, a full re-implementation from the patched RTL is the better route). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
 
 ### Outline
 
