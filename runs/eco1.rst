@@ -18,10 +18,12 @@ eco1       a1e94b2  cones copied, tap transfer's state  -0.962 ns     +0.05 ns, 
                                                         (closing)     routed again
 eco1b      9d678af  check over the registered word,     -1.144 ns     -0.670 ns        2,329
                     response code gated in place        (round 1)                      (route stage)
-eco1c      de92511  check on the word at the port,      -1.915 ns     -0.344 ns, then  2,231
-                    registered in ``rx_field_ok``       (round 1),    -0.064 ns        (round 1)
+eco1c      de92511  check on the word at the port,      -1.915 ns     -0.344 ns, then  2,234
+                    registered in ``rx_field_ok``       (round 1),    -0.064 ns        (round 2)
                                                         -1.071 ns
-                                                        (round 2)
+                                                        (round 2),
+                                                        -1.152 ns
+                                                        (closing)
 =========  =======  ==================================  ============  ===============  ===========
 
 Attempt 1: run eco1
@@ -296,7 +298,11 @@ round 2, slow corner, extracted, clock of the port registers 2.314 ns)::
     arrival 10.562 ns, required 9.491 ns                 -1.071
 
 Round 1 repaired the path from -1.915 to -0.344 ns on extracted wires and round 2 from -1.071 to
--0.064 ns; each time the changed nets, routed again, gave back most of the gain. The other misses at
+-0.064 ns; each time the changed nets, routed again, gave back the gain: the closing round found
+-1.152 ns on the wires of round 2 (hold +0.055 ns) and was stopped there, at the end of the working
+session. Repair round 2 took 1,838 s. The frozen and equivalence checks passed on the database of
+round 2 too (``-D database=build/eco1/9_eco_sizing_2``: cells added 747, removed 404, resized 15,
+moved 0, nets rerouted 2,234). The other misses at
 the start of round 2 were three bits of the register bridge's read data (-0.29 ns at most, cones
 copied for ``MSG_CHECK``), repaired in the same round. Hold met (+0.055 ns) in both rounds.
 
@@ -316,7 +322,7 @@ their best figures:
   buffer beside each ``bc_rx_data`` pin, on the port net ahead of the hold delay, that drives the
   check alone (the check's own depth leaves the hold margin), which takes about 1.3 ns out of the
   path.
-- Rerouted nets: best 2,231 against 1,544. The patch changes 1,145 nets itself, and the detailed
+- Rerouted nets: best 2,231 against 1,544 (after round 1; 2,234 after round 2). The patch changes 1,145 nets itself, and the detailed
   router routes about as many neighbours again. Holding the untouched wires (above) is the way to
   the goal; from the ``.odb`` it crashed or lost wires in four of five runs, and the route from a DEF
   that the sign-off tool's notes give is the next step.
@@ -349,4 +355,7 @@ hold to ``rx_field_ok``, fast corner        -0.116 ns        -0.130 ns
 The setup miss left is the unsized last gate of the check (``sg13g2_nor4_1``, 1.22 ns into a
 0.055 pF wire and 0.63 ns of setup at its slew), which the route stage's repair sizes; in eco1c the
 rounds repaired hold on the same path from -0.116 to +0.055 ns. The frozen exceptions are the same
-417 names.
+417 names. The route stage was started in the same folder: its repair on placement estimates ended
+at -0.618 ns on ``scan_out[9]``, the path of release 1.1 that estimates misjudge, as in eco1c, with
+the port path no longer among the worst; it was stopped before detailed routing, at the end of the
+working session.

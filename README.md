@@ -6,13 +6,13 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed after three attempts (runs eco1, eco1b and eco1c, `runs/eco1.rst`). The best attempt, eco1c, keeps the tap transfer's logic of release 1.1 and makes the check on the word at the port, and its response decode meets timing; what misses is the new port path from `bc_rx_data` through release 1.1's hold delay and input buffer and the check logic to `rx_field_ok`: -1.071 ns on routed wires at the start of repair round 2, -0.064 ns after that round's repair on extracted wires. The ECO also routes 2,231 nets again (after repair round 1) against its own goal of at most 1,544. Both stand in `signoff/pending` with their best figures. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`.
+Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed after three attempts (runs eco1, eco1b and eco1c, `runs/eco1.rst`). The best attempt, eco1c, keeps the tap transfer's logic of release 1.1 and makes the check on the word at the port, and its response decode meets timing; what misses is the new port path from `bc_rx_data` through release 1.1's hold delay and input buffer and the check logic to `rx_field_ok`: -1.071 ns on routed wires at the start of repair round 2, -0.064 ns after that round's repair on extracted wires, and -1.152 ns once its changed nets were routed again. The ECO also routes 2,231 nets again (after repair round 1) against its own goal of at most 1,544. Both stand in `signoff/pending` with their best figures. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`.
 
 What ECO 1 holds and what passed:
 
 - The specification of release 1.2: response bits [11:0] carry a CRC-12 check (polynomial 0x391, initial value 0xFFF; the ACK of `TRAIN_REQ` on lane 0 with sequence 0 is 0x80001767), whose minimum distance over all 2^20 payloads is 6 and which no release 1.1 response passes (`make check-response-code`, and `make check-response-code-faults` on two weak codes). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014, and `MSG_CONTROL` [24] (check_disable, reset value still 0x002307D0) gives release 1.1's behaviour. The check is made on the word at the port and registered in `rx_field_ok` beside the response register (chapter Back channel, Implementation). It also carries a fix of the window capture: a buffer flush cancels an armed or running capture, which closes the stale `capture_done` hazard (reached at P = 48 with short lengths) and a window left armed that held the register port (design review, E5 and E6).
 - The patches `eco/eco1/rtl.patch`, `capture.patch` and `tb.patch`, applied by make to a copy in `build/eco1`. On the patched RTL of commit `de92511` the whole bench passes with the new cases (20 of 20 runs), coverage is 99.2% of lines and 96.5% of branches, and mutants 28 of 30 and 20 of 20 (survivors 12 and 26, as in release 1.1), in a sign-off run of the lock, design, bench, coverage and mutants checks. The new cases fail on the frozen RTL where they should (`make eco1-own-frozen-cases`, run in CI).
-- The ECO flow (`make eco1`), run eco1c: 645 gates and 10 registers copied from the resynthesised netlist into the final database of release 1.1 at 105 endpoints, an AND gate in front of the loads of `rx_data[31]` (`eco/eco1/gated_registers.txt`) so that a failing response reads as neither ACK nor NACK to the decode of release 1.1, 413 cells removed, no cell of release 1.1 moved. The patched database is proved equal to the patched RTL before routing (`make eco1-equiv`) and after repair round 1, and the frozen check passes there with its 417 listed exceptions (cells added 746, removed 404, resized 15, moved 0).
+- The ECO flow (`make eco1`), run eco1c: 645 gates and 10 registers copied from the resynthesised netlist into the final database of release 1.1 at 105 endpoints, an AND gate in front of the loads of `rx_data[31]` (`eco/eco1/gated_registers.txt`) so that a failing response reads as neither ACK nor NACK to the decode of release 1.1, 413 cells removed, no cell of release 1.1 moved. The patched database is proved equal to the patched RTL before routing (`make eco1-equiv`) and after repair rounds 1 and 2, and the frozen check passes there and after round 2 with its 417 listed exceptions (after round 2: cells added 747, removed 404, resized 15, moved 0).
 
 Run rebuild1 (`make gds` in an empty build folder at commit `e43b0c4`) rebuilt release 1.1's final database byte for byte equal to run clean2's, and the ECO attempts eco1b and eco1c start from it. Run clean3, from a clean checkout of `b63a312`, had built a different database from scan stitching on (that stage removes buffers in the order of a sort of object handles) and passed every check of the sign-off command but the record check (14,742 excepted endpoints against 14,744 recorded) and all 14 own scripts; so a rebuild of release 1.1 is not always bit for bit. The frozen flow scripts were not changed.
 
