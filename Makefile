@@ -550,7 +550,19 @@ eco1-equiv: $(ECO1_DIR)/equiv_patch.txt
 
 # incremental routing, then the repair rounds and a closing round on extracted wires
 $(eval $(call stamp,eco1_route,$(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/equiv_patch.txt flow/setup.tcl flow/corner_rc.tcl flow/eco1_route.tcl flow/eco1_hold.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_route,eco1_route.tcl,eco1_route,8_route.odb,))
+$(eval $(call eco1_stage,eco1_route,eco1_route.tcl,eco1_route,8_route_global.odb,))
+# detailed routing of the changed nets with the other wires held, a python script of openroad
+$(eval $(call stamp,eco1_held_route,$(ECO1_DIR)/8_route_global.odb flow/setup.tcl flow/eco1_held_route.py,$(THREADS)))
+$(ECO1_DIR)/8_route_held.odb: $(stamps)/eco1_held_route.sha256 | $(eco1_logs)
+	@echo "== eco1_held_route"
+	@start=$$(date +%s); \
+	if ! BUILD_DIR=$(ECO1_DIR) SOURCE_DB=8_route_global TARGET_DB=8_route_held THREADS=$(THREADS) OPENROAD=$(OPENROAD) \
+	    $(OPENROAD) -python -exit flow/eco1_held_route.py > $(eco1_logs)/eco1_held_route.log 2>&1; then \
+	  tail -40 $(eco1_logs)/eco1_held_route.log; echo "eco1_held_route failed, see $(eco1_logs)/eco1_held_route.log"; rm -f $@; exit 1; fi; \
+	test -f $@ || { echo "eco1_held_route wrote no $@"; exit 1; }; \
+	echo "eco1_held_route $$(( $$(date +%s) - start )) s" | tee -a $(eco1_logs)/times.txt
+$(eval $(call stamp,eco1_route_finish,$(ECO1_DIR)/8_route_held.odb flow/setup.tcl flow/eco1_route_finish.tcl))
+$(eval $(call eco1_stage,eco1_route_finish,eco1_route_finish.tcl,eco1_route_finish,8_route.odb,SOURCE_DB=8_route_held TARGET_DB=8_route))
 $(eval $(call stamp,eco1_repair_1,$(ECO1_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
 $(eval $(call eco1_stage,eco1_repair_1,eco1_repair.tcl,eco1_repair_1,9_eco_1.odb,ECO_ROUND=1))
 $(eval $(call stamp,eco1_repair_2,$(ECO1_DIR)/9_eco_1.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))

@@ -132,6 +132,19 @@ dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 check_placement
+# A cell of release 1.1 that kept a larger master may have moved pins on nets whose wires are held:
+# those nets are routed again with the changed ones.
+set resized_nets 0
+dict for {inst master} $masters {
+  if {[$inst getMaster] eq $master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr resized_nets
+  }
+}
+puts "$resized_nets nets of resized cells routed again"
 global_route -end_incremental
 
 foreach net [$block getNets] {
@@ -139,19 +152,6 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $report_dir/8_route.drc.rpt -or_seed 42 -verbose 1
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $report_dir/8_route.drc.rpt -or_seed 42 -verbose 1
-  incr antenna_rounds
-}
-check_antennas -report_file $report_dir/8_route.antenna.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  write_db $build_dir/8_route_unrouted.odb
-  error "the design has unrouted nets after the patch, see 8_route_unrouted.odb"
-}
-write_db $build_dir/8_route.odb
+# Detailed routing follows in stages of their own: the changed nets with the wires of every other net
+# held (flow/eco1_held_route.py), then antenna repair and fill (flow/eco1_route_finish.tcl).
+write_db $build_dir/8_route_global.odb
