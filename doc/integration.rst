@@ -94,7 +94,7 @@ The AFE must apply a new rotator code with the latency stated in the chapter Int
 Response check field
 ====================
 
-The delivered views are those of release 1.1. Release 1.2 is specified here and implemented as ECO 1, which has not yet closed timing (runs eco1, eco1b and eco1c), so its views and their figures do not exist yet. Release 1.2 reads all 32 bits of ``bc_rx_data``. Bits [11:0] carry the check field of every response, as the chapter Interface specifies under Responses from the far end, and the chip top must drive them from the link together with bits [31:12]. Release 1.1 did not read them, so a top could tie them off. With release 1.2 such a top fails the check on every response, no message is acknowledged, and the link never reaches data mode unless software sets ``MSG_CONTROL.check_disable``.
+The delivered views are those of release 1.1. Release 1.2 is specified here and implemented as ECO 1, which has not yet closed timing (runs eco1, eco1b, eco1c and eco1d), so its views and their figures do not exist yet. Release 1.2 reads all 32 bits of ``bc_rx_data``. Bits [11:0] carry the check field of every response, as the chapter Interface specifies under Responses from the far end, and the chip top must drive them from the link together with bits [31:12]. Release 1.1 did not read them, so a top could tie them off. With release 1.2 such a top fails the check on every response, no message is acknowledged, and the link never reaches data mode unless software sets ``MSG_CONTROL.check_disable``.
 
 In release 1.2 the check of every response is made on the word at the pins and registered in one flop beside the response register, so all 32 inputs of ``bc_rx_data`` now reach the check logic as well as, for bits [31:12], their port flops; the input budget of 4.0 ns applies to them as before. Their pins keep the shape, layer and place of release 1.1, so the pins of the LEF do not change. The 12 pins of bits [11:0] gain a load, their buffer beside the pin, and bits [31:12] load their buffers with the check logic too. The timing models of release 1.2 carry setup and hold arcs for bits [11:0] against ``clk_core`` where release 1.1 had none, and longer setup arcs for bits [31:12], so a chip top that was timed with the models of release 1.1 must time these inputs again. The model check of the release 1.2 views compares these arcs with flat timing of the ECO database, as it does at every other port.
 

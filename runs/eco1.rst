@@ -1,9 +1,9 @@
-Runs eco1, eco1b and eco1c: ECO 1 on the routed database of release 1.1
-=======================================================================
+Runs eco1, eco1b, eco1c and eco1d: ECO 1 on the routed database of release 1.1
+==============================================================================
 
-ECO 1 was tried three times, each attempt a different answer to what the one before found. None
-closed timing or met the ECO's own rerouted-nets goal, so no final database, views or sign-off of
-the ECO exist and release 1.2 is not made. The patches are ``eco/eco1/rtl.patch`` (check field,
+ECO 1 was tried four times, each attempt a different answer to what the one before found. None
+closed timing or met the ECO's own rerouted-nets goal. The fourth reached a final database and GDS
+that miss setup by 0.543 ns; no views or sign-off of the ECO exist and release 1.2 is not made. The patches are ``eco/eco1/rtl.patch`` (check field,
 ``MSG_CONTROL`` [24], ``MSG_CHECK``), ``eco/eco1/capture.patch`` (window capture cancel) and
 ``eco/eco1/tb.patch`` (benches).
 
@@ -24,6 +24,14 @@ eco1c      de92511  check on the word at the port,      -1.915 ns     -0.344 ns,
                                                         (round 2),
                                                         -1.152 ns
                                                         (closing)
+eco1d      69784d6  as eco1c, a buffer beside each      -0.440 ns     +0.051 ns,       2,245
+                    port pin, changed nets routed with  (round 1),                     (route stage)
+                    the other wires held                -0.900 ns     +0.071 ns,
+                                                        (round 2),    +0.158 ns
+                                                        -0.354 ns     (closing)
+                                                        (closing),
+                                                        -0.543 ns
+                                                        (final)
 =========  =======  ==================================  ============  ===============  ===========
 
 Attempt 1: run eco1
@@ -306,56 +314,151 @@ moved 0, nets rerouted 2,234). The other misses at
 the start of round 2 were three bits of the register bridge's read data (-0.29 ns at most, cones
 copied for ``MSG_CHECK``), repaired in the same round. Hold met (+0.055 ns) in both rounds.
 
+Attempt 4: run eco1d, pin buffers and held wires
+------------------------------------------------
+
+Run eco1d (``make eco1 THREADS=8`` in the main build folder, patch stage at commit 86dd011 and the
+route stages of commit 69784d6, on the database of run rebuild1) adds two things to attempt 3: each
+input port that copied logic reads gets a buffer of its own beside the pin, ahead of release 1.1's
+hold delay and input buffer (``port_net`` in ``flow/eco1_patch.tcl``), and the changed nets are
+routed in detail with the wires of every other net held (``flow/eco1_held_route.py``).
+
+==========================================  =========
+patch stage, run eco1d                      count
+==========================================  =========
+cells added / removed                       700 / 413
+nets changed                                1,165
+equivalence before routing                  PASS (56 s)
+==========================================  =========
+
+The route stage now ends after global routing of the changed nets (``8_route_global``); its repair
+on placement estimates ended at -0.618 ns on ``scan_out[9]``, a path of release 1.1 that estimates
+misjudge, as in eco1c. 35 nets of cells of release 1.1 that the repair sized up are routed again.
+
+The held route works as the sign-off tool's notes on ECOs describe: a scratch database is read
+from a DEF of the stage's database, every routed signal net there is made special with its shapes
+as special wires, and the router routes only the nets without wires. The routed wires are copied
+back into the stage's database opcode for opcode, each copy compared with its source shape for
+shape. Three findings shaped the script: the router keeps the nets that it read in the first run
+of a session, so a net released from the held ones stayed special to it and each pass needs a
+session of its own; global-route guides over the box of a long net's pins made one guide-tile
+iteration run for more than ten minutes on one thread; and each released net keeps the guides that
+release 1.1 stored, with a guide joined to each pin added, which the router accepted.
+
+========  ====================  =============  ==========  ===================================
+pass      nets routed           violations     time        held nets named and released
+========  ====================  =============  ==========  ===================================
+1         1,279                 740            614 s       278 (542 shorts, 198 spacing, Metal2)
+2         1,557                 22             1,090 s     22
+3         1,579                 4              708 s       kept for the finishing stage
+========  ====================  =============  ==========  ===================================
+
+Passes 2 and 3 were started by hand with the script of commit 69784d6 (the driver had been stopped
+to change the guides of released nets); a pass depends only on the stage's database and the
+released list, so the result is the one that the driver gives.
+
+The held route leaves the held wires as they were, but a route that is clean beside special wires
+is not always clean beside the same shapes as regular wires: the finishing stage's detailed router,
+on the whole database, found 138 violations where the held route's last pass had reported 4, and
+repaired them in three iterations; two rounds of antenna repair followed (32 nets, then 1). The
+finishing stage took 2,457 s. The frozen check passes on the held route's database (``--only
+frozen``) and the frozen and equivalence checks on the routed one (``--only frozen,equiv``):
+
+==========================================  ==================  ==================
+frozen check, run eco1d                     ``8_route_held``    ``8_route``
+==========================================  ==================  ==================
+cells added / removed / resized / moved     762 / 404 / 9 / 0   762 / 404 / 9 / 0
+nets rerouted (goal 1,544)                  1,974               2,245
+==========================================  ==================  ==================
+
+The sign-off count of rerouted nets takes in every net of release 1.1 that the database no longer
+has and every new net with wires, besides the nets whose wires changed (counted here on the
+databases with a scratch script, not committed: on ``8_route_held`` 404 nets are gone, 762 are new
+and 808 of release 1.1's nets changed, 465 of them because the patch changed their pins; on
+``8_route_global``, before detailed routing, 909). So the patch alone, routed with no neighbour
+moved, counts 404 + 762 + 465 = 1,631, over the goal of 1,544: the goal, set before the first run
+as 2% of the signal nets, cannot be met by this patch however it is routed. The held route did what
+it was for, with 343 nets of release 1.1 whose pins did not change routed again (294 of them
+released), and the finishing stage's router gave back most of it (2,245 after it, 271 more).
+
+Timing on the routed database (start of repair round 1, slow corner, extracted): setup -0.440 ns at
+``u_reg_bridge.response_data[5]`` (the read of ``MSG_CHECK``, cones copied), -0.28 ns at
+``rx_field_ok`` (the port path, -1.915 ns in eco1c), -0.16 to -0.10 ns at three more bits of the
+read data; hold +0.051 ns; no slew or capacitance miss. Round 1 repaired all nine setup misses to
++0.051 ns on the extracted wires with four cells sized up and eight pin swaps, and one hold buffer,
+and routed 62 nets again (round 1 took 1,011 s). The frozen and equivalence checks pass on its
+database (cells added 767, removed 404, resized 10, moved 0, nets rerouted 2,262).
+
+Round 2 started at -0.900 ns at ``u_reg_bridge.response_data[3]`` (``rx_field_ok`` met): the read
+multiplexer of ``MSG_CHECK``, copied cells placed beside the tap transfer, reaches the register
+bridge over long wires from small cells, and the last two (``sg13g2_o21ai_1`` into 0.093 pF, 1.65 ns,
+and ``sg13g2_a21oi_2`` into 0.133 pF, 1.24 ns) had been routed longer than in the round before. Round
+2 repaired it to +0.071 ns on extracted wires (six cells sized up, five pin swaps, one hold buffer)
+and routed 33 nets again (round 2 took 933 s).
+
+The closing round started at -0.354 ns, again at ``response_data[3]`` (-0.05 ns at
+``response_data[0]``, everything else met; hold +0.051 ns), and repaired with its margin of
+0.25 ns to +0.158 ns on extracted wires (six cells sized up, six pin swaps), routing 24 nets again.
+Each round's reroute of the few nets that it changed cost the read path of ``MSG_CHECK`` between
+0.4 and 1.0 ns, and each round gave back less (-0.440, -0.900, -0.354 ns at the round starts).
+The closing round took 1,006 s, the final stage 186 s and the GDS 19 s; the ECO ran to a final
+database and GDS for the first time. Its timing on the extracted wires of the final stage (the
+flow's own report, not a sign-off run):
+
+==========  ===================  =================
+clock       setup, slow corner   hold, fast corner
+==========  ===================  =================
+clk_core    -0.543 ns            +0.052 ns
+clk_lane0   +4.291 ns            +0.138 ns
+clk_lane1   +3.937 ns            +0.134 ns
+clk_lane2   +4.223 ns            +0.121 ns
+clk_lane3   +4.426 ns            +0.128 ns
+clk_reg     +8.437 ns            +0.078 ns
+==========  ===================  =================
+
+The total negative slack is -0.591 ns, at ``response_data[3]`` (-0.543 ns) and ``response_data[0]``
+(-0.05 ns). The path shows why the rounds did not converge::
+
+    u_reg_bridge.bus_addr[1], at (1,645, 257) um, clock to Q, 0.132 pF       0.824
+    eight copied gates and two repair buffers                                2.242
+    eco1_cell_551 (nand4_1) at (935, 711) um                                 1.03
+    eco1_cell_552 (o21ai_1) at (1,132, 639) um, 0.093 pF                     1.66
+    eco1_cell_557 (a21oi_2) at (1,398, 510) um, 0.133 pF                     1.24
+    u_reg_bridge.response_data[3] at (1,728, 185) um, arrival 10.23 ns      -0.543
+
+The patch stage places every copied cell in free rows near the tap transfer's logic, as the plan
+asks for the check; the cones that it copies for the read data of ``MSG_CHECK`` start and end in the
+register bridge, 800 um away, so the path crosses the die twice through unsized cells. Each repair
+round sized up the bridge's address flops first, and the flow then set them back because the larger
+flop overlapped a neighbour (three of five in the closing round, three of three in round 2), so the
+rounds' gains on extracted wires rested partly on sizes that were then undone.
+
+
 What remains
 ------------
 
 The functional part of ECO 1 is complete and checked (specification, patches, bench, coverage,
 mutants, the new cases against the frozen RTL, equivalence of the patched database before and after
-the repair rounds, the frozen check with its listed exceptions and no start cell moved). Timing and
-the rerouted-nets goal are not met after three attempts, and both stand in ``signoff/pending`` with
-their best figures:
+routing, the frozen check with its listed exceptions and no start cell moved). Timing and the
+rerouted-nets goal are not met after four attempts, and both stand in ``signoff/pending`` with their
+best figures:
 
-- Setup: best -1.071 ns on routed wires and -0.064 ns after repair on extracted wires (eco1c, round
-  2), on the port path to ``rx_field_ok``. Of its 4.0 ns budget, release 1.1's hold delay and input
-  buffer take 1.3 ns before the check begins, and the repair rounds, which may only size and buffer
-  the copied cells, lose much of each gain when the changed nets are routed again. Not yet tried: a
-  buffer beside each ``bc_rx_data`` pin, on the port net ahead of the hold delay, that drives the
-  check alone (the check's own depth leaves the hold margin), which takes about 1.3 ns out of the
-  path.
-- Rerouted nets: best 2,231 against 1,544 (after round 1; 2,234 after round 2). The patch changes 1,145 nets itself, and the detailed
-  router routes about as many neighbours again. Holding the untouched wires (above) is the way to
-  the goal; from the ``.odb`` it crashed or lost wires in four of five runs, and the route from a DEF
-  that the sign-off tool's notes give is the next step.
+- Setup: with the pin buffers of eco1d the port path to ``rx_field_ok`` meets timing, and the
+  final database misses by -0.543 ns (clk_core, slow corner, the flow's report) on the read data of
+  ``MSG_CHECK``, whose copied cells lie 800 um from the register bridge that they serve. Not yet
+  tried, and well founded by that path: place each copied cell by its own cone's registers (the
+  read-data cones by the register bridge, the check by the port), and hold the cells of release 1.1
+  with ``dont_touch`` in the repair rounds, so that repair sizes and buffers the copied cells
+  instead of flops that are then set back. No sign-off run of the ECO database was made.
+- Rerouted nets: the patch itself counts 1,631 against the goal of 1,544 (above), so no routing
+  method can meet the goal with it. A smaller patch would: one that keeps a gate of release 1.1
+  where the copied cone has a gate of the same function on the same inputs, so that fewer nets are
+  removed and made. The best figure on a routed database is 2,231 (eco1c, round 1), with 2,245 for
+  eco1d.
 
 A full re-implementation from the patched RTL would close timing with the margins of release 1.1,
 but it moves every cell, so it cannot pass this configuration's frozen check and needs a new
-sign-off of the whole block. With the port path now the only miss and a known cause, one more ECO
-attempt with the pin-side buffer and held wires is the better next step; if that misses, the
-re-implementation is the better route.
-
-Prepared for a fourth attempt
------------------------------
-
-The patch stage now gives every input port that copied logic reads a buffer of its own beside the
-pin, on the port net ahead of release 1.1's hold delay and input buffer (``flow/eco1_patch.tcl``,
-``port_net``). It was run with the commit that brought it, in a build folder of its own
-(``build/eco1p``), as far as the patch stage and the equivalence check; routing and the repair rounds
-have not run. Figures on placement estimates of every net, before any repair, so estimates only:
-
-==========================================  ===============  ===============
-patched database                            eco1c            with pin buffers
-==========================================  ===============  ===============
-cells added / removed                       680 / 413        700 / 413
-nets changed                                1,145            1,165
-equivalence before routing                  PASS             PASS (56 s)
-setup to ``rx_field_ok``, slow corner       -1.596 ns        -0.139 ns
-hold to ``rx_field_ok``, fast corner        -0.116 ns        -0.130 ns
-==========================================  ===============  ===============
-
-The setup miss left is the unsized last gate of the check (``sg13g2_nor4_1``, 1.22 ns into a
-0.055 pF wire and 0.63 ns of setup at its slew), which the route stage's repair sizes; in eco1c the
-rounds repaired hold on the same path from -0.116 to +0.055 ns. The frozen exceptions are the same
-417 names. The route stage was started in the same folder: its repair on placement estimates ended
-at -0.618 ns on ``scan_out[9]``, the path of release 1.1 that estimates misjudge, as in eco1c, with
-the port path no longer among the worst; it was stopped before detailed routing, at the end of the
-working session.
+sign-off of the whole block. As long as the ECO's misses have known causes and untried remedies
+(the repair rounds of eco1d for timing, a smaller patch for the rerouted nets), the ECO stays the
+better route; the goal on rerouted nets is the one that a re-implementation would not help either,
+since it would reroute every net.

@@ -24,3 +24,4 @@ eco1,2026-12-21,a1e94b2,repair round 2 (closing round stopped; no sign-off),-1.2
 rebuild1,2026-12-21,e43b0c4,final (database equal to clean2's byte for byte; figures are clean2's),0.192,0,4.294,0,3.863,0,4.221,0,4.403,0,8.435,0,0.052,0,0,1208013,57.6
 eco1b,2026-12-21,9d678af,repair round 1 (stopped; no sign-off),-1.144,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,-0.072,0,not run,not measured,not measured
 eco1c,2026-12-21,de92511,repair round 2 (closing round stopped; no sign-off),-1.152,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,0.055,0,not run,not measured,not measured
+eco1d,2026-12-21,69784d6,final and GDS (flow report; no sign-off run),-0.543,-0.591,4.291,0,3.937,0,4.223,0,4.426,0,8.437,0,0.052,0,not run,not measured,not measured

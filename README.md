@@ -6,7 +6,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed after three attempts (runs eco1, eco1b and eco1c, `runs/eco1.rst`). The best attempt, eco1c, keeps the tap transfer's logic of release 1.1 and makes the check on the word at the port, and its response decode meets timing; what misses is the new port path from `bc_rx_data` through release 1.1's hold delay and input buffer and the check logic to `rx_field_ok`: -1.071 ns on routed wires at the start of repair round 2, -0.064 ns after that round's repair on extracted wires, and -1.152 ns once its changed nets were routed again. The ECO also routes 2,231 nets again (after repair round 1) against its own goal of at most 1,544. Both stand in `signoff/pending` with their best figures. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`.
+Release 1.1 (tag `v1.1`) is the signed-off release. ECO 1, the check field on back-channel responses that is to become release 1.2, is built as a patch and a flow on release 1.1's routed database, and is not closed after four attempts (runs eco1, eco1b, eco1c and eco1d, `runs/eco1.rst`). The fourth, eco1d, gives each `bc_rx_data` pin that the check reads a buffer of its own ahead of release 1.1's hold delay, and routes the changed nets with the wires of every other net held. Its routed database starts repair round 1 at -0.440 ns (at `u_reg_bridge.response_data[5]`, the read of the new `MSG_CHECK`; the port path to `rx_field_ok` at -0.28 ns), against -1.915 ns for eco1c, and it is the first attempt to reach a final database and GDS: the flow's report on the final stage's extracted wires gives clk_core setup -0.543 ns (total -0.591 ns, at `response_data[3]` and `[0]`), hold +0.052 ns, and every other clock met. The read-data cones of `MSG_CHECK` were copied beside the tap transfer, 800 um from the register bridge that they serve, and each repair round's gain on extracted wires was lost when its few changed nets were routed again. The rerouted-nets goal (at most 1,544) cannot be met by this patch however it is routed: the sign-off count takes in the 404 nets of removed cells and the 762 new nets, and with the 465 nets whose pins the patch changes the patch alone counts 1,631; eco1d's held route gave 1,974 and its routed database, after the antenna repair and the detailed router's pass over the violations that the held route left, 2,245 (eco1c: 2,231). Setup timing and the rerouted-nets goal stand in `signoff/pending` with their best figures. There is no release 1.2, no sign-off of the ECO database and no tag `v1.2`.
 
 What ECO 1 holds and what passed:
 
@@ -20,7 +20,7 @@ Release 1.1 is the database that `make` builds from commit `2d45c95`, handed ove
 
 Release 1.0 (tag `v1.0`, database of commit `02f3da7`, run clean1) passed sign-off but missed the model check at five scan inputs with long port nets, by up to 22.2 ps against 10 ps. Release 1.1 differs from it only in the ECO, which now buffers every input pin whose port net reaches a load more than 150 um away (14 of the 16 scan inputs); the models now lie within 1.6 ps of flat timing at every port, mode and corner. The RTL is the same.
 
-The table gives release 1.1. Its figures come from the database of run clean2 (commit `2d45c95`) and name their run; the figures of ECO 1 above come from run eco1c at commit `de92511`. The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
+The table gives release 1.1. Its figures come from the database of run clean2 (commit `2d45c95`) and name their run; the figures of ECO 1 above come from runs eco1c (commit `de92511`) and eco1d (patch stage at commit `86dd011`, route stages at commit `69784d6`). The runs are recorded in `runs/` (table `runs/runs.csv`, a record per run, `runs/clean2.rst` for this release, `runs/signoff.csv` the sign-off record written by run signoff12).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The table gives release 1.1. Its figures come from the database of run clean2 (c
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
-Open items: ECO 1 (timing closure and the rerouted-nets goal, above; the next attempt is prepared in the patch stage, a buffer beside each `bc_rx_data` pin that drives the check ahead of the hold delay, which on placement estimates before repair takes the port path from -1.596 to -0.139 ns and has not been routed (`runs/eco1.rst`, Prepared for a fourth attempt), and is to be followed by routing of the changed nets with the untouched wires held, from a DEF as the sign-off tool's notes give; if that misses, a full re-implementation from the patched RTL is the better route). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
+Open items: ECO 1 (timing closure and the rerouted-nets goal, above; placing the copied read-data cones by the register bridge and holding release 1.1's cells in the repair rounds are the next step for timing, and the rerouted-nets goal needs a smaller patch, one that reuses release 1.1's gates where a copied gate matches one, since the present patch alone counts 1,631 against 1,544; if neither closes, a full re-implementation from the patched RTL is the better route (`runs/eco1.rst`, What remains). Two mutants of the all-modules draw (survivors 12 and 26) that the bench does not catch; directed cases for both were added and pass, and the design review (Status) gives why neither mutant shows at the ports. The register bridge of both releases can perform one write twice after a short core reset (design review, Open items); `tests/regs/bridge_reset.sh` shows it on the RTL and is listed as a miss in `signoff/pending`, and it is not fixed. The deskew of line skews near 20 symbols is covered only by unit benches. The core clock's insertion delay of 2.609 ns leaves 0.091 ns to its limit of 2.7 ns, the least margin of any target. The RTL of release 1.1 has been frozen since commit `d2226bd`.
 
 ### Outline
 
@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command (the project's sign-off), Open
 | `make drc-full` | sign-off's DRC check once with the kit's extra rules, from a copy of the configuration |
 | `make layout-image` | the layout picture above, from the final GDS (`scripts/layout_image.py`) |
 | `make units`, `make laneclock`, `make fourstate`, `make scan-shift` | the unit benches, the lane-clock and four-state simulations, and the shift simulation on the stitched netlist |
-| `make eco1` | ECO 1 on the final database of release 1.1 (`build/eco1`): the patched copy of the RTL and benches, its synthesis, the cone copy, routing, two repair rounds and a closing round, final database and GDS |
+| `make eco1` | ECO 1 on the final database of release 1.1 (`build/eco1`): the patched copy of the RTL and benches, its synthesis, the cone copy, global routing of the changed nets, their detailed routing with the other nets' wires held, antenna repair and fill, two repair rounds and a closing round, final database and GDS |
 | `make eco1-equiv` | the sign-off command's equivalence check on the patched database before routing |
 | `make eco1-signoff` | `signoff run signoff/tte_eco1.toml` and the own scripts on the ECO database and the patched copy; `make signoff` runs it after release 1.1's sign-off |
 | `make eco1-views` | the hand-off views of the ECO database and its traced chain table |
