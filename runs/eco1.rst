@@ -433,6 +433,19 @@ round sized up the bridge's address flops first, and the flow then set them back
 flop overlapped a neighbour (three of five in the closing round, three of three in round 2), so the
 rounds' gains on extracted wires rested partly on sizes that were then undone.
 
+.. image:: eco1d_cells.png
+   :alt: die of the ECO's final database with its macros, the 807 cells that the ECO added in green
+         and the cells of the path to response_data[3] in red, joined in path order
+
+The picture (``runs/eco1d_cells.png``, generated) shows the final database of run eco1d: the 807
+cells that are not in release 1.1's database (copied cones, port buffers, clock leaves, repair
+buffers and antenna diodes) in green, spread from the centre to the north port pins and the macros' edges, and the
+path to ``response_data[3]`` in red, from the register bridge at the south-east to the copied cells
+at the centre and back. It was made by ``scripts/eco1_cells_image.py``: ``openroad -python -exit
+scripts/eco1_cells_image.py build/eco1/final.odb build/tte/final.odb cells.json`` with the path's
+cells in order, then ``$PYTHON_EXE scripts/eco1_cells_image.py --draw cells.json
+runs/eco1d_cells.png 900``.
+
 
 What remains
 ------------
