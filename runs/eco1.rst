@@ -439,11 +439,11 @@ rounds' gains on extracted wires rested partly on sizes that were then undone.
 
 The picture (``runs/eco1d_cells.png``, generated) shows the final database of run eco1d: the 807
 cells that are not in release 1.1's database (copied cones, port buffers, clock leaves, repair
-buffers and antenna diodes) in green, spread from the centre to the north port pins and the macros' edges, and the
-path to ``response_data[3]`` in red, from the register bridge at the south-east to the copied cells
-at the centre and back. It was made by ``scripts/eco1_cells_image.py``: ``openroad -python -exit
-scripts/eco1_cells_image.py build/eco1/final.odb build/tte/final.odb cells.json`` with the path's
-cells in order, then ``$PYTHON_EXE scripts/eco1_cells_image.py --draw cells.json
+buffers and antenna diodes) in green, spread from the centre to the north port pins and the macros'
+edges, and the path to ``response_data[3]`` in red, from the register bridge at the south-east to
+the copied cells at the centre and back. It was made by ``scripts/eco1_cells_image.py``: ``openroad
+-python -exit scripts/eco1_cells_image.py build/eco1/final.odb build/tte/final.odb cells.json`` with
+the path's cells in order, then ``$PYTHON_EXE scripts/eco1_cells_image.py --draw cells.json
 runs/eco1d_cells.png 900``.
 
 
