@@ -460,9 +460,14 @@ best figures:
   final database misses by -0.543 ns (clk_core, slow corner, the flow's report) on the read data of
   ``MSG_CHECK``, whose copied cells lie 800 um from the register bridge that they serve. Not yet
   tried, and well founded by that path: place each copied cell by its own cone's registers (the
-  read-data cones by the register bridge, the check by the port), and hold the cells of release 1.1
-  with ``dont_touch`` in the repair rounds, so that repair sizes and buffers the copied cells
-  instead of flops that are then set back. No sign-off run of the ECO database was made.
+  read-data cones by the register bridge, the check by the port), and keep the repair from sizing
+  cells of release 1.1, so that it sizes and buffers the copied cells instead of flops that are
+  then set back. One form of the second was tried on eco1d's round 2 database, a closing round with
+  every cell of release 1.1 held by ``dont_touch`` (working copy, not committed): the repair stopped
+  at once with RSZ-0074 (no buffer tree from the global routes of ``bus_addr[0]``, whose driver was
+  held), so the restriction has to leave the drivers' nets to the repair and bar only the resizing,
+  for instance by restoring the masters after each repair move rather than after the whole repair.
+  No sign-off run of the ECO database was made.
 - Rerouted nets: the patch itself counts 1,631 against the goal of 1,544 (above), so no routing
   method can meet the goal with it. A smaller patch would: one that keeps a gate of release 1.1
   where the copied cone has a gate of the same function on the same inputs, so that fewer nets are
