@@ -3,15 +3,14 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 BUILD_DIR ?= build/tte
-ECO1_DIR ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco1
 RTL_FILE_LIST ?= rtl/files.f
 DIE_AREA ?=
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-ci_parts := signoff-checks units docs laneclock fourstate flow early check-floorplan check-floorplan-faults check-gray-faults \
-            eco1-checks eco1-units eco1-response-code eco1-frozen-cases
+ci_parts := signoff-checks units docs laneclock fourstate response-code flow early check-floorplan check-floorplan-faults \
+            check-gray-faults
 
 export BUILD_DIR DIE_AREA
 orfs_work := $(abspath $(BUILD_DIR))/orfs
@@ -197,13 +196,7 @@ ci-signoff-checks:
 
 ci-flow: place-global
 
-# ECO 1 in CI: the patched copy's lock, design and bench checks, its unit benches, the response
-# code, and the new bench cases against the frozen RTL
-ci-eco1-checks: $(ECO1_DIR)/design.json
-	$(SIGNOFF) run signoff/tte_eco1.toml --only lock,design,bench
-ci-eco1-units: eco1-own-units
-ci-eco1-response-code: check-response-code check-response-code-faults
-ci-eco1-frozen-cases: eco1-own-frozen-cases
+ci-response-code: check-response-code check-response-code-faults
 
 ci-early: early
 ci-check-floorplan: check-floorplan
@@ -385,7 +378,7 @@ ci-docs: docs
 # accepted only while signoff/pending lists it under its own key; the command's misses are judged
 # by the command itself against the same file.
 own_checks := fourstate scan-final gray-slow gray-fast gray-faults clocks-slow clocks-fast clock-faults utilization laneclock \
-              model model-faults abstract abstract-faults
+              model model-faults abstract abstract-faults response-code response-code-faults
 pending_file := signoff/pending
 
 .PHONY: signoff signoff-base signoff-command views $(addprefix own-,$(own_checks))
@@ -415,15 +408,13 @@ own-abstract-faults: check-abstract-faults
 own-laneclock:
 	tests/laneclock/run.sh
 
+own-response-code: check-response-code
+own-response-code-faults: check-response-code-faults
+
 signoff-command: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run signoff/tte.toml
 
-# Release 1.1 first, then ECO 1 on its database; both must pass.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	exit $$status
+signoff: signoff-base
 
 signoff-base: $(BUILD_DIR)/final.gds | $(logs)
 	@failed=""; \
@@ -454,144 +445,6 @@ drc-full: $(BUILD_DIR)/final.gds
 	@grep -q '^extra_rules = true$$' $(BUILD_DIR)/tte_full_drc.toml || { echo "extra rules not switched on"; exit 1; }
 	$(SIGNOFF) run $(BUILD_DIR)/tte_full_drc.toml --only drc --out $(BUILD_DIR)/drc_full/run
 
-# ECO 1: check field on back-channel responses
-# Release 1.1 stays as make builds it. The patched RTL and benches are a copy in ECO1_DIR, made from
-# the frozen sources and the patches in eco/eco1, and the ECO stages start from the final database
-# of release 1.1. The ECO's final stage is the base flow's final.tcl reading the closing round's
-# database, and the base flow's extraction and GDS stream serve the ECO unchanged.
-eco1_patches := eco/eco1/rtl.patch eco/eco1/capture.patch eco/eco1/tb.patch
-eco1_copied := rtl tb tests model constraints
-eco1_sources := $(sort $(shell find $(eco1_copied) -type f 2> /dev/null)) flow/config.mk flow/synth.tcl design.json
-eco1_logs := $(ECO1_DIR)/logs
-eco1_own_checks := response-code response-code-faults frozen-cases units fourstate laneclock scan-final \
-                   gray-slow gray-fast clocks-slow clocks-fast model model-faults abstract abstract-faults bridge-reset
-eco1_base := $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds
-
-.PHONY: eco1-copy eco1-synth eco1-patch eco1-equiv eco1-route eco1-repair eco1-final eco1 eco1-views \
-        eco1-signoff eco1-signoff-command check-response-code check-response-code-faults \
-        $(addprefix eco1-own-,$(eco1_own_checks))
-
-$(eco1_logs):
-	@mkdir -p $@
-
-# one openroad stage of the ECO: name, script, input stamp, output database, environment
-define eco1_stage
-$(ECO1_DIR)/$(4): $(stamps)/$(3).sha256 | $(eco1_logs)
-	@echo "== $(1)"
-	@start=$$$$(date +%s); \
-	if ! BUILD_DIR=$(ECO1_DIR) $(5) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/$(2) > $(eco1_logs)/$(1).log 2>&1; then \
-	  tail -40 $(eco1_logs)/$(1).log; echo "$(1) failed, see $(eco1_logs)/$(1).log"; rm -f $$@; exit 1; fi; \
-	test -f $$@ || { echo "$(1) wrote no $$@"; exit 1; }; \
-	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(eco1_logs)/times.txt
-endef
-
-# patched copy
-# The RTL copy feeds synthesis and the layout, the full copy (benches, unit tests, model) the
-# sign-off checks; a change to the benches alone leaves the layout stages as they are.
-eco1_rtl_patches := eco/eco1/rtl.patch eco/eco1/capture.patch
-$(eval $(call stamp,eco1_rtl_copy,$(RTL_FILE_LIST) $(rtl_files) $(eco1_rtl_patches)))
-$(ECO1_DIR)/rtl/files.f: $(stamps)/eco1_rtl_copy.sha256 | $(eco1_logs)
-	@echo "== eco1 RTL copy"
-	@rm -rf $(ECO1_DIR)/rtl_copy && mkdir -p $(ECO1_DIR)/rtl_copy && cp -r rtl $(ECO1_DIR)/rtl_copy/
-	@for patch in $(eco1_rtl_patches); do \
-	  patch -d $(ECO1_DIR)/rtl_copy -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@rm -rf $(ECO1_DIR)/rtl && mv $(ECO1_DIR)/rtl_copy/rtl $(ECO1_DIR)/rtl && rmdir $(ECO1_DIR)/rtl_copy
-
-$(eval $(call stamp,eco1_copy,$(eco1_sources) $(eco1_patches) eco/eco1/bench_runs.txt scripts/eco1_design.py))
-$(ECO1_DIR)/design.json: $(stamps)/eco1_copy.sha256 | $(ECO1_DIR)/rtl/files.f $(eco1_logs)
-	@echo "== eco1 copy"
-	@rm -rf $(addprefix $(ECO1_DIR)/,tb tests model constraints flow) && mkdir -p $(ECO1_DIR)/flow
-	@cp -r tb tests model constraints $(ECO1_DIR)/ && cp flow/config.mk flow/synth.tcl $(ECO1_DIR)/flow/
-	@for patch in $(filter-out $(eco1_rtl_patches),$(eco1_patches)); do \
-	  patch -d $(ECO1_DIR) -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON_EXE) scripts/eco1_design.py design.json $(ECO1_DIR) eco/eco1/bench_runs.txt > $@.new && mv $@.new $@
-
-eco1-copy: $(ECO1_DIR)/design.json
-
-# synthesis of the patched RTL, with the base flow's settings
-# The base flow's synthesis settings read the RTL list of the copy; constraints and scripts are the
-# project's own.
-$(eval $(call stamp,eco1_synth,$(rtl_files) $(eco1_rtl_patches) flow/config.mk flow/synth.tcl constraints/flow.sdc,$(THREADS)))
-$(ECO1_DIR)/1_synth.v: $(stamps)/eco1_synth.sha256 | $(ECO1_DIR)/rtl/files.f $(eco1_logs)
-	@echo "== eco1 synth"
-	@start=$$(date +%s); root=$(abspath $(ECO1_DIR)); \
-	sed 's,^rtl/,'"$$root"'/rtl/,' $$root/rtl/files.f > $$root/rtl/files_abs.f; \
-	if ! $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$$root/orfs PROJECT_ROOT=$(CURDIR) RTL_FILE_LIST=$$root/rtl/files_abs.f \
-	    NUM_CORES=$(THREADS) YOSYS_EXE=$$(command -v yosys) \
-	    do-yosys-canonicalize do-yosys > $(eco1_logs)/synth.log 2>&1; then \
-	  tail -40 $(eco1_logs)/synth.log; echo "synthesis failed, see $(eco1_logs)/synth.log"; exit 1; fi; \
-	cp $$root/orfs/results/ihp-sg13g2/tte/base/1_2_yosys.v $@; \
-	cp $$root/orfs/reports/ihp-sg13g2/tte/base/synth_stat.txt $(ECO1_DIR)/synth_stat.txt; \
-	echo "eco1_synth $$(( $$(date +%s) - start )) s" | tee -a $(eco1_logs)/times.txt
-
-eco1-synth: $(ECO1_DIR)/1_synth.v
-
-# cone copy into the final database of release 1.1
-$(eval $(call stamp,eco1_patch,$(BUILD_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/setup.tcl flow/eco1_patch.tcl scripts/eco1_patch.py eco/eco1/added_registers.txt eco/eco1/changed_registers.txt eco/eco1/gated_registers.txt))
-$(eval $(call eco1_stage,eco1_patch,eco1_patch.tcl,eco1_patch,1_patch.odb,START_DB=$(BUILD_DIR)/final.odb ECO_ADDED=eco/eco1/added_registers.txt ECO_CHANGED=eco/eco1/changed_registers.txt ECO_GATED=eco/eco1/gated_registers.txt PYTHON_EXE=$(PYTHON_EXE)))
-eco1-patch: $(ECO1_DIR)/1_patch.odb
-
-# The patched database is proved equal to the patched RTL's netlist before it is routed, by the
-# sign-off command's own equivalence check on the unrouted database.
-$(ECO1_DIR)/equiv_patch.txt: $(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/1_synth.v signoff/tte_eco1.toml | $(eco1_logs)
-	@echo "== eco1 equivalence before routing"
-	@rm -f $@; $(SIGNOFF) run signoff/tte_eco1.toml --only equiv -D database=$(ECO1_DIR)/1_patch \
-	  --out $(ECO1_DIR)/equiv_patch > $(eco1_logs)/equiv_patch.log 2>&1; \
-	tail -5 $(eco1_logs)/equiv_patch.log; \
-	grep -qE '^SIGNOFF (PASS|PARTIAL)' $(eco1_logs)/equiv_patch.log || { echo "equivalence check did not finish"; exit 1; }; \
-	$(PYTHON_EXE) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; sys.exit(0 if checks["equiv"]["status"] == "pass" else 1)' \
-	  $(ECO1_DIR)/equiv_patch/report.json || { echo "patched database not proved equal to the patched RTL"; exit 1; }
-	@cp $(eco1_logs)/equiv_patch.log $@
-
-eco1-equiv: $(ECO1_DIR)/equiv_patch.txt
-
-# incremental routing, then the repair rounds and a closing round on extracted wires
-$(eval $(call stamp,eco1_route,$(ECO1_DIR)/1_patch.odb $(ECO1_DIR)/equiv_patch.txt flow/setup.tcl flow/corner_rc.tcl flow/eco1_route.tcl flow/eco1_hold.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_route,eco1_route.tcl,eco1_route,8_route_global.odb,))
-# detailed routing of the changed nets with the other wires held, a python script of openroad
-$(eval $(call stamp,eco1_held_route,$(ECO1_DIR)/8_route_global.odb flow/setup.tcl flow/eco1_held_route.py,$(THREADS)))
-$(ECO1_DIR)/8_route_held.odb: $(stamps)/eco1_held_route.sha256 | $(eco1_logs)
-	@echo "== eco1_held_route"
-	@start=$$(date +%s); \
-	if ! BUILD_DIR=$(ECO1_DIR) SOURCE_DB=8_route_global TARGET_DB=8_route_held THREADS=$(THREADS) OPENROAD=$(OPENROAD) \
-	    $(OPENROAD) -python -exit flow/eco1_held_route.py > $(eco1_logs)/eco1_held_route.log 2>&1; then \
-	  tail -40 $(eco1_logs)/eco1_held_route.log; echo "eco1_held_route failed, see $(eco1_logs)/eco1_held_route.log"; rm -f $@; exit 1; fi; \
-	test -f $@ || { echo "eco1_held_route wrote no $@"; exit 1; }; \
-	echo "eco1_held_route $$(( $$(date +%s) - start )) s" | tee -a $(eco1_logs)/times.txt
-$(eval $(call stamp,eco1_route_finish,$(ECO1_DIR)/8_route_held.odb flow/setup.tcl flow/eco1_route_finish.tcl))
-$(eval $(call eco1_stage,eco1_route_finish,eco1_route_finish.tcl,eco1_route_finish,8_route.odb,SOURCE_DB=8_route_held TARGET_DB=8_route))
-$(eval $(call stamp,eco1_repair_1,$(ECO1_DIR)/8_route.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_repair_1,eco1_repair.tcl,eco1_repair_1,9_eco_1.odb,ECO_ROUND=1))
-$(eval $(call stamp,eco1_repair_2,$(ECO1_DIR)/9_eco_1.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_repair.tcl flow/eco1_hold.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_repair_2,eco1_repair.tcl,eco1_repair_2,9_eco_sizing_2.odb,ECO_ROUND=2))
-$(eval $(call stamp,eco1_close,$(ECO1_DIR)/9_eco_sizing_2.odb flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl flow/eco1_close.tcl flow/eco1_hold.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_close,eco1_close.tcl,eco1_close,9_eco_close.odb,))
-$(eval $(call stamp,eco1_final,$(ECO1_DIR)/9_eco_close.odb flow/setup.tcl flow/eco1_final.tcl flow/extract.tcl $(sdc_files)))
-$(eval $(call eco1_stage,eco1_final,eco1_final.tcl,eco1_final,final.odb,))
-$(eval $(call stamp,eco1_gds,$(ECO1_DIR)/final.odb scripts/stream_gds.sh))
-$(ECO1_DIR)/final.gds: $(stamps)/eco1_gds.sha256 | $(eco1_logs)
-	@echo "== eco1 gds"
-	@start=$$(date +%s); \
-	if ! BUILD_DIR=$(ECO1_DIR) scripts/stream_gds.sh > $(eco1_logs)/gds.log 2>&1; then \
-	  tail -40 $(eco1_logs)/gds.log; echo "gds failed, see $(eco1_logs)/gds.log"; rm -f $@; exit 1; fi; \
-	echo "eco1_gds $$(( $$(date +%s) - start )) s" | tee -a $(eco1_logs)/times.txt
-
-eco1-route: $(ECO1_DIR)/8_route.odb
-eco1-repair: $(ECO1_DIR)/9_eco_sizing_2.odb
-eco1-final: $(ECO1_DIR)/final.odb
-eco1: $(ECO1_DIR)/final.gds
-
-# hand-off views of the ECO database, and its chain table in the form of the stitch report
-eco1-views: $(ECO1_DIR)/final.gds
-	$(eco1_base) views
-	@mkdir -p $(ECO1_DIR)/reports
-	awk -F, 'NR == 1 { print "chain  clock       flops    wire_um"; next } { printf "%-6s %-10s %6d %10s\n", $$1, $$5, $$6, "-" }' \
-	  $(ECO1_DIR)/views/tte_scan_chains.csv > $(ECO1_DIR)/reports/5_3_scan.chains.txt
-	awk -F, 'NR > 1 { print $$1, $$2, $$3 }' $(ECO1_DIR)/views/tte_scan_order.csv > $(ECO1_DIR)/reports/5_3_scan.order.txt
-
 # response code of the check field, and the same script on two weak codes
 check-response-code:
 	$(PYTHON_EXE) model/tte_model/response_check.py
@@ -599,49 +452,4 @@ check-response-code:
 check-response-code-faults:
 	$(PYTHON_EXE) model/tte_model/response_check_faults.py tests/cases/response_check_faults.txt
 
-# sign-off of the ECO: the command on its own configuration, then the own scripts on the ECO
-# database and the patched copy
-eco1-own-response-code: check-response-code
-eco1-own-response-code-faults: check-response-code-faults
-eco1-own-frozen-cases: $(ECO1_DIR)/design.json
-	BUILD_DIR=$(abspath $(ECO1_DIR))/frozen_cases ECO_COPY=$(ECO1_DIR) scripts/eco1_frozen_cases.sh
-eco1-own-units: $(ECO1_DIR)/design.json
-	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/tap_transfer_build $(ECO1_DIR)/tests/tap_transfer/run.sh
-	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/regs_build $(ECO1_DIR)/tests/regs/run.sh
-	cd $(ECO1_DIR) && RTL_DIR=rtl BUILD_DIR=$(abspath $(ECO1_DIR))/tests/buffers_build tests/buffers/run.sh
-# The register bridge is the same in both releases, so its directed reset case runs on rtl/.
-eco1-own-bridge-reset:
-	BUILD_DIR=$(abspath $(ECO1_DIR))/tests/bridge_reset tests/regs/bridge_reset.sh
-
-eco1-own-fourstate: $(ECO1_DIR)/design.json
-	RTL_DIR=$(abspath $(ECO1_DIR))/rtl FOURSTATE_BUILD=$(abspath $(ECO1_DIR))/tests/fourstate tests/fourstate/run.sh
-eco1-own-laneclock: $(ECO1_DIR)/design.json
-	RTL_DIR=$(abspath $(ECO1_DIR))/rtl LANECLOCK_BUILD=$(abspath $(ECO1_DIR))/tests/laneclock tests/laneclock/run.sh
-eco1-own-scan-final: eco1-views
-	BUILD_DIR=$(ECO1_DIR) SCAN_NETLIST=$(ECO1_DIR)/final.v SCAN_BUILD=$(abspath $(ECO1_DIR))/tests/scan_final tests/scan/run.sh
-eco1-own-gray-slow eco1-own-gray-fast eco1-own-clocks-slow eco1-own-clocks-fast eco1-own-model eco1-own-model-faults \
-eco1-own-abstract eco1-own-abstract-faults: eco1-own-%: $(ECO1_DIR)/final.gds
-	$(eco1_base) own-$*
-
-# The frozen check's exceptions in the configuration must equal the cells that the patch stage
-# added to the clock tree and removed.
-eco1-signoff-command: $(ECO1_DIR)/final.gds
-	$(PYTHON_EXE) scripts/eco1_except.py check $(ECO1_DIR)/reports/patch.txt signoff/tte_eco1.toml
-	$(SIGNOFF) run signoff/tte_eco1.toml
-
-eco1-signoff: $(ECO1_DIR)/final.gds | $(eco1_logs)
-	@failed=""; \
-	if $(MAKE) --no-print-directory eco1-signoff-command 2>&1 | tee $(eco1_logs)/signoff.log; then status=done; else status=FAIL; fi; \
-	verdict=$$(grep -E '^SIGNOFF ' $(eco1_logs)/signoff.log | tail -n 1); \
-	echo "eco1 signoff: command $${verdict:-no verdict}"; \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed command";; esac; \
-	for check in $(eco1_own_checks); do \
-	  if $(MAKE) --no-print-directory eco1-own-$$check > $(eco1_logs)/own_$$check.log 2>&1; then \
-	    echo "eco1 signoff: $$check pass"; \
-	  elif grep -qE "^eco1-$$check[[:space:]]" $(pending_file) 2> /dev/null; then \
-	    echo "eco1 signoff: $$check FAIL, pending"; tail -n 5 $(eco1_logs)/own_$$check.log; \
-	  else \
-	    echo "eco1 signoff: $$check FAIL, see $(eco1_logs)/own_$$check.log"; tail -n 5 $(eco1_logs)/own_$$check.log; failed="$$failed $$check"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco1 signoff failed:$$failed"; exit 1; fi
+.PHONY: check-response-code check-response-code-faults

@@ -96,6 +96,8 @@ module tte #(
   logic [3:0]  cfg_rot_latency;
   logic [15:0] cfg_message_timeout;
   logic [3:0]  cfg_max_retry;
+  logic        cfg_check_disable;
+  logic [7:0]  message_check_failures;
   logic [3:0]  cfg_fail_limit;
   logic [15:0] cfg_ffe_init_main;
   logic [15:0] cfg_ffe_pre_tap;
@@ -271,6 +273,7 @@ module tte #(
       .in_value        (lane_value[12*lane +: 12]),
       .in_symbol       (lane_symbol[4*lane +: 4]),
       .capture_arm     (seq_capture_arm),
+      .capture_cancel  (seq_buffer_flush),
       .capture_busy    (capture_busy),
       .capture_done    (capture_done[lane]),
       .corr_rd         (corr_rd[lane]),
@@ -448,6 +451,7 @@ module tte #(
     .ok          (message_ok),
     .timeout     (cfg_message_timeout),
     .max_retry   (cfg_max_retry),
+    .check_disable (cfg_check_disable),
     .bc_tx_data  (bc_tx_data),
     .bc_tx_valid (bc_tx_valid),
     .bc_tx_ready (bc_tx_ready),
@@ -455,6 +459,7 @@ module tte #(
     .bc_rx_valid (bc_rx_valid),
     .bc_rx_ready (bc_rx_ready),
     .msg_status  (message_status),
+    .check_failures (message_check_failures),
     .host_req    (message_req),
     .host_addr   (message_addr),
     .host_ack    (message_ack),
@@ -484,6 +489,7 @@ module tte #(
     .message_timeout (cfg_message_timeout),
     .max_retry       (cfg_max_retry),
     .fail_limit      (cfg_fail_limit),
+    .check_disable   (cfg_check_disable),
     .ffe_init_main   (cfg_ffe_init_main),
     .ffe_pre_tap     (cfg_ffe_pre_tap),
     .settle_length   (cfg_settle_length),
@@ -496,6 +502,7 @@ module tte #(
     .withhold        (seq_withhold),
     .frame_start     (correlate_frame_start),
     .message_status  (message_status),
+    .check_failures  (message_check_failures),
     .rot_code        (lane_rot_code),
     .phase           (lane_phase),
     .integrator      (lane_freq),

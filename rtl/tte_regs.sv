@@ -25,6 +25,7 @@ module tte_regs (
   output logic [15:0]  message_timeout,
   output logic [3:0]   max_retry,
   output logic [3:0]   fail_limit,
+  output logic         check_disable,
   output logic [15:0]  ffe_init_main,
   output logic [15:0]  ffe_pre_tap,
   output logic [7:0]   settle_length,
@@ -39,6 +40,7 @@ module tte_regs (
   input  logic [19:0]  withhold,
   input  logic [35:0]  frame_start,
   input  logic [31:0]  message_status,
+  input  logic [7:0]   check_failures,
   input  logic [23:0]  rot_code,
   input  logic [31:0]  phase,
   input  logic [63:0]  integrator,
@@ -104,6 +106,7 @@ module tte_regs (
   localparam logic [7:0] ADDR_LANE_STATUS1 = 8'h11;
   localparam logic [7:0] ADDR_LANE_STATUS2 = 8'h12;
   localparam logic [7:0] ADDR_LANE_STATUS3 = 8'h13;
+  localparam logic [7:0] ADDR_MSG_CHECK = 8'h14;
 
   logic        in_registers;
   logic        in_snapshot;
@@ -155,6 +158,7 @@ module tte_regs (
       message_timeout <= TIMEOUT_RESET;
       max_retry <= MAX_RETRY_RESET;
       fail_limit <= FAIL_LIMIT_RESET;
+      check_disable <= 1'b0;
       ffe_init_main <= FFE_INIT_MAIN_RESET;
       ffe_pre_tap <= FFE_PRE_TAP_RESET;
       settle_length <= SETTLE_RESET;
@@ -188,6 +192,7 @@ module tte_regs (
           message_timeout <= bus_wdata[15:0];
           max_retry <= bus_wdata[19:16];
           fail_limit <= bus_wdata[23:20];
+          check_disable <= bus_wdata[24];
         end
         ADDR_FFE_INIT: begin
           ffe_init_main <= bus_wdata[15:0];
@@ -247,7 +252,7 @@ module tte_regs (
         register_value[11:0] = {rot_latency, rot_rate};
       end
       ADDR_MSG_CONTROL: begin
-        register_value[23:0] = {fail_limit, max_retry, message_timeout};
+        register_value[24:0] = {check_disable, fail_limit, max_retry, message_timeout};
       end
       ADDR_FFE_INIT: begin
         register_value = {ffe_pre_tap, ffe_init_main};
@@ -283,6 +288,9 @@ module tte_regs (
       end
       ADDR_LANE_STATUS3: begin
         register_value = {integrator[63:48], phase[31:24], 2'b00, rot_code[23:18]};
+      end
+      ADDR_MSG_CHECK: begin
+        register_value[7:0] = check_failures;
       end
       default: begin
       end

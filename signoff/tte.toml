@@ -62,14 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched after placement"
 
-# bits [11:0] of a far-end response are zero and not checked, as the specification states
-[[allow]]
-what = "unread_input"
-names = ["bc_rx_data[0]", "bc_rx_data[1]", "bc_rx_data[2]", "bc_rx_data[3]", "bc_rx_data[4]", "bc_rx_data[5]",
-         "bc_rx_data[6]", "bc_rx_data[7]", "bc_rx_data[8]", "bc_rx_data[9]", "bc_rx_data[10]", "bc_rx_data[11]"]
-reason = "bits 11 to 0 of a response word are zero by the back-channel protocol, and the block does not check them"
-
-# lane and register crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_capture.wr_gray", "g_lane[*].u_ebuf.rd_gray"]

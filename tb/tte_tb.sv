@@ -101,9 +101,10 @@ module tte_tb;
   int     msg_timeout = 2000;
   int     msg_max_retry = 3;
   int     msg_fail_limit = 2;
+  bit     msg_check_disable;
   real    attempt_us = 600.0;
   real    phase_step_ui = 0.015625;
-  logic [11:0] reserved_addresses [5] = '{12'h014, 12'h0A7, 12'h0FF, 12'h300, 12'h7FF};
+  logic [11:0] reserved_addresses [5] = '{12'h015, 12'h0A7, 12'h0FF, 12'h300, 12'h7FF};
   logic [31:0] period_writes [9] = '{32'd0, 32'd40, 32'd41, 32'd127, 32'd496, 32'd497, 32'd511, 32'd1000,
                                      32'hFFFF_FFFF};
   logic [31:0] period_reads [9] = '{32'd41, 32'd41, 32'd41, 32'd127, 32'd496, 32'd496, 32'd496, 32'd496, 32'd496};
@@ -263,9 +264,10 @@ module tte_tb;
     msg_timeout = timeout;
     msg_max_retry = max_retry;
     msg_fail_limit = fail_limit;
-    write_register(ADDR_MSG_CONTROL, {8'h00, 4'(fail_limit), 4'(max_retry), 16'(timeout)});
+    write_register(ADDR_MSG_CONTROL, {7'h00, msg_check_disable, 4'(fail_limit), 4'(max_retry), 16'(timeout)});
     u_far_end.block_timeout = timeout;
     u_far_end.block_max_retry = max_retry;
+    u_far_end.block_check = !msg_check_disable;
   endtask
 
   // link bring-up
@@ -310,6 +312,10 @@ module tte_tb;
 
   task automatic expect_message_status();
     logic [31:0] value;
+    int failures;
+    failures = u_far_end.expected_check_failures > 255 ? 255 : u_far_end.expected_check_failures;
+    read_register(ADDR_MSG_CHECK, value);
+    check(value == 32'(failures), $sformatf("MSG_CHECK %08h, expected %0d check failures", value, failures));
     read_register(ADDR_MSG_STATUS, value);
     check(int'(value[7:0]) == u_far_end.expected_resends && int'(value[15:8]) == u_far_end.expected_nacks &&
           int'(value[23:16]) == u_far_end.expected_timeouts && int'(value[31:24]) == u_far_end.expected_dropped,
@@ -652,8 +658,8 @@ module tte_tb;
     expect_data_status(0);
 
     // response with nothing outstanding
-    u_far_end.send_unsolicited({RESPONSE_ACK, 4'd0, 8'h77, MSG_TRAIN_REQ, 12'h000});
-    u_far_end.send_unsolicited({RESPONSE_NACK, 4'd2, 8'h00, MSG_TAPS, 12'h000});
+    u_far_end.send_unsolicited(u_far_end.response_word(RESPONSE_ACK, 4'd0, 8'h77, MSG_TRAIN_REQ));
+    u_far_end.send_unsolicited(u_far_end.response_word(RESPONSE_NACK, 4'd2, 8'h00, MSG_TAPS));
     wait_cycles(100);
     expect_message_status();
     check(u_east.session == session + 1, "stray responses disturbed data mode");
@@ -900,7 +906,7 @@ module tte_tb;
     #37.0;
     rst_core_n = 1'b0;
     #100.0;
-    u_far_end.present_now({RESPONSE_ACK, 4'd0, 8'h00, MSG_TRAIN_REQ, 12'h000});
+    u_far_end.present_now(u_far_end.response_word(RESPONSE_ACK, 4'd0, 8'h00, MSG_TRAIN_REQ));
     #200.0;
     check(!dec_valid && !bc_rx_ready && !bc_tx_valid, "core outputs active during the core reset");
     rst_core_n = 1'b1;
@@ -1305,10 +1311,11 @@ module tte_tb;
     expect_register(ADDR_BLIND_LEN, 32'hFFFF, 32'd4096, "BLIND_LEN reset value");
     expect_register(ADDR_TRAIN_LEN, 32'hFFFF, 32'd4096, "TRAIN_LEN reset value");
     expect_register(ADDR_ROTATOR, 32'hFF, 32'd32, "ROTATOR reset value");
-    expect_register(ADDR_MSG_CONTROL, 32'hFF_FFFF, 32'h23_07D0, "MSG_CONTROL reset value");
+    expect_register(ADDR_MSG_CONTROL, '1, 32'h0023_07D0, "MSG_CONTROL reset value");
     expect_register(ADDR_FFE_INIT, 32'hFFFF_0000, 32'h0, "FFE_INIT pre-cursor");
     expect_register(ADDR_SETTLE, 32'hFF, 32'd64, "SETTLE reset value");
     expect_register(ADDR_MSG_STATUS, '1, 32'h0, "MSG_STATUS reset value");
+    expect_register(ADDR_MSG_CHECK, '1, 32'h0, "MSG_CHECK reset value");
 
     // reserved and read-only addresses
     foreach (reserved_addresses[index]) begin
@@ -1319,6 +1326,8 @@ module tte_tb;
     expect_register(ADDR_ID, '1, ID_VALUE, "ID after a write");
     write_register(ADDR_STATUS, 32'hFFFF_FFFF);
     expect_register(ADDR_STATUS, 32'h0000_001F, STATE_IDLE, "STATUS after a write");
+    write_register(ADDR_MSG_CHECK, 32'hFFFF_FFFF);
+    expect_register(ADDR_MSG_CHECK, '1, 32'h0, "MSG_CHECK after a write");
 
     // frame period saturation
     foreach (period_writes[index]) begin
@@ -1334,7 +1343,7 @@ module tte_tb;
     write_register(ADDR_SETTLE, 32'hFFFF_FFFF);
     expect_register(ADDR_SETTLE, '1, 32'h0000_00FF, "SETTLE after writing all ones");
     write_register(ADDR_MSG_CONTROL, 32'hFFFF_FFFF);
-    expect_register(ADDR_MSG_CONTROL, '1, 32'h00FF_FFFF, "MSG_CONTROL after writing all ones");
+    expect_register(ADDR_MSG_CONTROL, '1, 32'h01FF_FFFF, "MSG_CONTROL after writing all ones");
     write_register(ADDR_MSG_CONTROL, 32'h0023_07D0);
     read_register(ADDR_ROTATOR, data);
     write_register(ADDR_ROTATOR, data | 32'hFFFF_F000);
@@ -1846,6 +1855,313 @@ module tte_tb;
     end
   endtask
 
+  // first TAPS message of the attempt in the far end's log, and whether its next transmission is a resend
+  function automatic bit taps_resent(int first);
+    int index;
+    index = first;
+    while (index < u_far_end.message_log.size() && u_far_end.message_log[index].kind != MSG_TAPS)
+      index++;
+    return index + 1 < u_far_end.message_log.size() && u_far_end.message_log[index + 1].kind == MSG_TAPS &&
+           u_far_end.message_log[index + 1].resend;
+  endfunction
+
+  // A NACK of a TAPS message with bit 28 flipped reads as an ACK. The check must drop it, so the copy
+  // times out and is resent, and the far end takes the taps from the resend.
+  task automatic test_nack_bit28();
+    int session;
+    int first;
+    int check_failures;
+    bit reached;
+    ensure_data();
+    session = u_east.session;
+    set_message_control(300, 3, 2);
+    u_far_end.clear_injections();
+    u_far_end.inject(u_far_end.INJECT_NACK_FLIP, MSG_TAPS, 32'h1000_0000);
+    first = u_far_end.message_log.size();
+    check_failures = u_far_end.expected_check_failures;
+    restart_link();
+    wait_data(session, attempt_us, reached);
+    if (!reached)
+      return;
+    check(u_far_end.inject_kind.size() == 0, "the NACK with bit 28 flipped was never sent");
+    check(u_far_end.expected_check_failures == check_failures + 1, "the NACK with bit 28 flipped was not refused");
+    check(taps_resent(first), "the TAPS message whose NACK had bit 28 flipped was not resent");
+    check_training_messages(first, 2);
+    expect_message_status();
+    expect_data_status(0);
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // a far end of the release 1.1 format fails the check with every response, so the request fails after its resends
+  task automatic test_old_format();
+    logic [31:0] status;
+    int session;
+    int first;
+    int state;
+    int copies;
+    int check_failures;
+    longint delivered;
+    bit reached;
+    real deadline;
+    ensure_data();
+    session = u_east.session;
+    set_message_control(200, 2, 0);
+    u_far_end.clear_injections();
+    u_far_end.old_format = 1;
+    first = u_far_end.message_log.size();
+    delivered = u_far_end.delivered;
+    check_failures = u_far_end.expected_check_failures;
+    restart_link();
+    deadline = now_ns() + 100000.0;
+    status = '0;
+    while (now_ns() < deadline && status[23:16] == 8'd0) begin
+      read_state(state, status);
+      check(state == STATE_REQ_PAM2, $sformatf("state %0d with every response in the 1.1 format", state));
+    end
+    check(status[23:16] == 8'd1, $sformatf("STATUS %08h, the request did not fail on 1.1-format responses", status));
+    copies = 0;
+    for (int index = first; index < u_far_end.message_log.size(); index++)
+      if (u_far_end.message_log[index].kind == MSG_TRAIN_REQ && u_far_end.message_log[index].sequence_number ==
+          u_far_end.message_log[first].sequence_number)
+        copies++;
+    check(copies == 3, $sformatf("the refused request was sent %0d times, expected 3", copies));
+    check(u_far_end.expected_check_failures - check_failures == int'(u_far_end.delivered - delivered),
+          "a 1.1-format response passed the check");
+    u_far_end.old_format = 0;
+    wait_data(session, attempt_us, reached);
+    if (!reached)
+      return;
+    expect_message_status();
+    expect_data_status(0);
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // With check_disable set the block behaves as release 1.1, so a far end of the 1.1 format trains the link
+  // and a NACK with bit 28 flipped completes its TAPS message.
+  task automatic test_check_disabled();
+    int session;
+    int first;
+    int check_failures;
+    bit reached;
+    ensure_data();
+    session = u_east.session;
+    msg_check_disable = 1;
+    set_message_control(300, 3, 2);
+    u_far_end.clear_injections();
+    u_far_end.old_format = 1;
+    u_far_end.inject(u_far_end.INJECT_NACK_FLIP, MSG_TAPS, 32'h1000_0000);
+    first = u_far_end.message_log.size();
+    check_failures = u_far_end.expected_check_failures;
+    restart_link();
+    wait_data(session, attempt_us, reached);
+    if (reached) begin
+      check(u_far_end.inject_kind.size() == 0, "the NACK with bit 28 flipped was never sent");
+      check(!taps_resent(first), "a TAPS message was resent after a NACK with bit 28 flipped and the check off");
+      check_training_messages(first, 2);
+      check(u_far_end.expected_check_failures == check_failures, "check failures counted with the check off");
+      expect_message_status();
+      expect_data_status(0);
+    end
+    u_far_end.old_format = 0;
+    msg_check_disable = 0;
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // a MSG_CONTROL write in the release 1.1 layout (0 in [31:24]) leaves the check on
+  task automatic test_check_layout();
+    logic [31:0] control;
+    int session;
+    int check_failures;
+    bit reached;
+    expect_register(ADDR_MSG_CONTROL, '1, 32'h0023_07D0, "MSG_CONTROL before the 1.1-layout write");
+    write_register(ADDR_MSG_CONTROL, 32'h0123_07D0);
+    expect_register(ADDR_MSG_CONTROL, '1, 32'h0123_07D0, "MSG_CONTROL with check_disable set");
+    write_register(ADDR_MSG_CONTROL, 32'h0023_1388);
+    expect_register(ADDR_MSG_CONTROL, '1, 32'h0023_1388, "MSG_CONTROL after a write of the 1.1 layout");
+    msg_timeout = 5000;
+    u_far_end.block_timeout = 5000;
+    u_far_end.block_check = 1;
+
+    // one check bit in error on the ACK of the first request
+    session = u_east.session;
+    check_failures = u_far_end.expected_check_failures;
+    u_far_end.clear_injections();
+    u_far_end.inject(u_far_end.INJECT_FLIP, MSG_TRAIN_REQ, 32'h0000_0800);
+    read_register(ADDR_CONTROL, control);
+    if (control[0])
+      restart_link();
+    else
+      enable_link();
+    wait_data(session, attempt_us, reached);
+    if (!reached)
+      return;
+    check(u_far_end.expected_check_failures == check_failures + 1,
+          "the ACK with a check bit in error was not refused after the 1.1-layout write");
+    expect_message_status();
+    expect_data_status(0);
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // core reset in an exchange whose responses fail the check, then a MSG_CHECK read and a response
+  // offered in the first cycle after it
+  task automatic test_check_reset();
+    logic [31:0] data;
+    logic [31:0] control;
+    bit done;
+    bit reached;
+    real deadline;
+    set_message_control(400, 3, 2);
+    u_far_end.clear_injections();
+    repeat (2)
+      u_far_end.inject(u_far_end.INJECT_FLIP, MSG_TRAIN_REQ, 32'h0000_0003);
+    read_register(ADDR_CONTROL, control);
+    if (control[0])
+      restart_link();
+    else
+      enable_link();
+
+    // the reset lands while the second copy's errored ACK is on its way
+    deadline = now_ns() + 50000.0;
+    while (now_ns() < deadline && !(u_far_end.expected_check_failures >= 1 && u_far_end.inject_kind.size() == 0))
+      @(posedge clk_core);
+    check(u_far_end.inject_kind.size() == 0, "the second errored ACK was never sent");
+    wait_cycles(u_far_end.response_delay / 2);
+    #3.0;
+    rst_core_n = 1'b0;
+    #120.0;
+    check(!bc_rx_ready, "bc_rx_ready high during the core reset");
+    rst_core_n = 1'b1;
+    u_far_end.present_now(u_far_end.response_word(RESPONSE_NACK, 4'd1, 8'h03, MSG_TAPS) ^ 32'h0000_0100);
+
+    // The response moves at the fourth core edge after the release and the read reaches the core at the
+    // fifth clk_reg edge at the earliest, so the read counts it and nothing from before the reset.
+    u_host.transfer(1'b0, ADDR_MSG_CHECK, '0, data, done, 1'b1, 1'b0, 5, 7);
+    check(done && data == 32'h1, $sformatf("MSG_CHECK read at the core reset release gave %08h", data));
+    wait_cycles(20);
+    check(u_far_end.expected_check_failures >= 1, "the response offered at the release was not delivered");
+    expect_message_status();
+
+    // the next exchange after the reset
+    configure_link();
+    enable_link();
+    wait_state(STATE_BLIND, 100.0, reached);
+    check(reached, "no BLIND after the core reset in an errored exchange");
+    expect_message_status();
+    write_register(ADDR_CONTROL, 32'h0);
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // The shortest lengths that the register map allows are P = 48, the least P at which BLIND_LEN may be below
+  // 4096, and no pops in BLIND, TRAIN and SETTLE. The far end answers 5 cycles after a message.
+  task automatic set_short_attempts(output int saved [3]);
+    saved = '{frame_period, blind_length, train_length};
+    frame_period = 48;
+    u_far_end.frame_period = 48;
+    u_host.frame_period = 48;
+    blind_length = 0;
+    train_length = 0;
+    u_far_end.response_delay = 5;
+    u_far_end.clear_injections();
+    write_register(ADDR_SETTLE, 32'd0);
+    configure_link();
+  endtask
+
+  task automatic clear_short_attempts(input int saved [3]);
+    write_register(ADDR_CONTROL, 32'h0);
+    frame_period = saved[0];
+    u_far_end.frame_period = saved[0];
+    u_host.frame_period = saved[0];
+    blind_length = saved[1];
+    train_length = saved[2];
+    u_far_end.response_delay = 24;
+    write_register(ADDR_SETTLE, 32'd64);
+    configure_link();
+  endtask
+
+  // waits for the block to take the ACK of a TRAIN_REQ for PAM-16
+  task automatic wait_train16_ack(output bit reached);
+    int acks;
+    real deadline;
+    acks = u_far_end.train16_acks;
+    deadline = now_ns() + 20000.0;
+    while (u_far_end.train16_acks == acks && now_ns() < deadline)
+      @(posedge clk_core);
+    reached = u_far_end.train16_acks > acks;
+    check(reached, "no TRAIN_REQ for PAM-16 acknowledged within 20 us");
+  endtask
+
+  // returns 1 ns after the edge that ends the given number of core cycles after that ACK
+  task automatic wait_after_train16_ack(input int cycles);
+    while (u_far_end.cycle < u_far_end.train16_ack_cycle + longint'(cycles)) begin
+      @(posedge clk_core);
+      #1.0;
+    end
+  endtask
+
+  // A capture cut by a lane reset runs on in its window, and at the shortest lengths the next attempt arms
+  // its first capture about 100 pops after the cut. Cuts 540 to 579 cycles after the PAM-16 ACK leave about
+  // as many pops of the cut capture, so its capture_done meets the next arm. A capture lasts 512 pops, so no
+  // message may go out between the ACK and the next cut.
+  task automatic test_capture_cut();
+    int saved [3];
+    int messages;
+    int offset;
+    bit reached;
+    set_short_attempts(saved);
+    restart_link();
+    for (offset = 540; offset < 580; offset++) begin
+      wait_train16_ack(reached);
+      if (!reached)
+        break;
+      messages = u_far_end.message_log.size();
+      wait_after_train16_ack(offset);
+      check(u_far_end.message_log.size() == messages && u_far_end.words.size() == 0,
+            $sformatf("message sent within %0d cycles of the PAM-16 ACK, before a capture of 512 pops ended", offset));
+      #2.5;
+      rst_lane_n[1] = 1'b0;
+      #150.0;
+      rst_lane_n[1] = 1'b1;
+    end
+    wait_train16_ack(reached);
+    messages = u_far_end.message_log.size();
+    wait_after_train16_ack(580);
+    check(u_far_end.message_log.size() == messages && u_far_end.words.size() == 0,
+          "message sent within 580 cycles of the last PAM-16 ACK");
+    expect_register(ADDR_STATUS, 32'h00FF_0000, 32'h0, "STATUS after captures cut by lane resets");
+    clear_short_attempts(saved);
+  endtask
+
+  // A lane reset in the cycle that arms a capture leaves it no marked pop. The window must not stay armed,
+  // because a host read of it waits while a capture is armed.
+  task automatic test_arm_reset();
+    logic [31:0] data;
+    int saved [3];
+    int limit;
+    bit done;
+    bit reached;
+    set_short_attempts(saved);
+    restart_link();
+    limit = u_host.ack_limit;
+    u_host.ack_limit = 400;
+    for (int offset = 32; offset < 48; offset++) begin
+      wait_train16_ack(reached);
+      if (!reached)
+        break;
+      wait_after_train16_ack(offset);
+      #2.5;
+      rst_lane_n[1] = 1'b0;
+      #150.0;
+      rst_lane_n[1] = 1'b1;
+      write_register(ADDR_CONTROL, 32'h0);
+      u_host.transfer(1'b0, ADDR_WINDOW + 12'(512 * offset[1:0] + 7), '0, data, done);
+      check(done, $sformatf("window %0d read waited past the capture cut %0d cycles after the PAM-16 ACK",
+                            offset[1:0], offset));
+      enable_link();
+    end
+    u_host.ack_limit = limit;
+    clear_short_attempts(saved);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1873,6 +2189,13 @@ module tte_tb;
       "lane_reset_training": test_lane_reset_training();
       "far_skew": test_far_skew();
       "frozen_equalizer": test_frozen_equalizer();
+      "nack_bit28": test_nack_bit28();
+      "old_format": test_old_format();
+      "check_disabled": test_check_disabled();
+      "check_layout": test_check_layout();
+      "check_reset": test_check_reset();
+      "capture_cut": test_capture_cut();
+      "arm_reset": test_arm_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

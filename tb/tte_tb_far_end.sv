@@ -26,7 +26,9 @@ module tte_tb_far_end (
     INJECT_DELAY,
     INJECT_HOLD,
     INJECT_LOSE,
-    INJECT_IGNORE
+    INJECT_IGNORE,
+    INJECT_FLIP,
+    INJECT_NACK_FLIP
   } inject_t;
 
   typedef struct {
@@ -82,6 +84,14 @@ module tte_tb_far_end (
   int         lost_messages;
   longint     delivered;
 
+  // old_format sends zeros in [11:0] as release 1.1 did, and block_check mirrors MSG_CONTROL check_disable
+  bit          old_format;
+  bit          block_check = 1'b1;
+
+  // ACKs of TRAIN_REQ for PAM-16 taken by the block, and the cycle of the last one
+  int          train16_acks;
+  longint      train16_ack_cycle;
+
   // received words, where the block's view restarts at a core reset and the far end's does not
   message_t    message_log [$];
   logic [31:0] words [$];
@@ -120,6 +130,7 @@ module tte_tb_far_end (
   int expected_nacks;
   int expected_timeouts;
   int expected_dropped;
+  int expected_check_failures;
 
   function automatic void reset_transmitter();
     mode = SEND_PAM2;
@@ -234,10 +245,15 @@ module tte_tb_far_end (
 
   function automatic logic [31:0] response_word(logic [3:0] kind, logic [3:0] lane, logic [7:0] sequence_number,
                                                 logic [3:0] message_kind);
-    return {kind, lane, sequence_number, message_kind, 12'h000};
+    logic [31:0] word;
+    word = {kind, lane, sequence_number, message_kind, 12'h000};
+    if (!old_format)
+      word[11:0] = response_check(word[31:12]);
+    return word;
   endfunction
 
   // faults apply to the next message of that type (0 for any), and value is the delay of INJECT_DELAY
+  // or the bit errors of INJECT_FLIP (on the ACK) and INJECT_NACK_FLIP (on a NACK)
   function automatic void inject(inject_t kind, logic [3:0] message_kind, int value = 0);
     inject_kind.push_back(kind);
     inject_type.push_back(message_kind);
@@ -356,6 +372,11 @@ module tte_tb_far_end (
   function automatic void response_delivered(logic [31:0] word);
     bit live;
     delivered++;
+    if (block_check && word[11:0] != response_check(word[31:12])) begin
+      expected_dropped++;
+      expected_check_failures++;
+      return;
+    end
     live = outstanding && !acked && !(transmissions >= 1 + block_max_retry &&
            (nacked || cycle - current_last_cycle > longint'(block_timeout) + 2));
     if (live && word[23:16] == current_seq && word[15:12] == current_kind && word[27:24] == current_lane &&
@@ -364,6 +385,10 @@ module tte_tb_far_end (
         acked = 1;
         ack_cycle = cycle;
         outstanding = 0;
+        if (current_kind == MSG_TRAIN_REQ && current_argument == 1) begin
+          train16_acks++;
+          train16_ack_cycle = cycle;
+        end
       end else begin
         nacked = 1;
         nack_cycle = cycle;
@@ -511,8 +536,10 @@ module tte_tb_far_end (
       crc = crc16_word(crc, received[index]);
     good = response_word(RESPONSE_ACK, lane, sequence_number, kind);
     due = cycle + response_delay;
-    if (received[count + 1] != {16'h0000, crc} || injection == int'(INJECT_NACK)) begin
-      queue_response(due, response_word(RESPONSE_NACK, lane, sequence_number, kind));
+    if (received[count + 1] != {16'h0000, crc} || injection == int'(INJECT_NACK) ||
+        injection == int'(INJECT_NACK_FLIP)) begin
+      queue_response(due, response_word(RESPONSE_NACK, lane, sequence_number, kind) ^
+                          (injection == int'(INJECT_NACK_FLIP) ? 32'(value) : 32'h0));
       return;
     end
     if (injection != int'(INJECT_IGNORE))
@@ -534,6 +561,7 @@ module tte_tb_far_end (
       int'(INJECT_LATE): queue_response(cycle + block_timeout + 40, good);
       int'(INJECT_DELAY): queue_response(cycle + value, good);
       int'(INJECT_HOLD): held_responses.push_back(good);
+      int'(INJECT_FLIP): queue_response(due, good ^ 32'(value));
       int'(INJECT_DOUBLE): begin
         queue_response(due, good);
         queue_response(due + 8, good);
@@ -557,6 +585,7 @@ module tte_tb_far_end (
     expected_nacks = 0;
     expected_timeouts = 0;
     expected_dropped = 0;
+    expected_check_failures = 0;
   endfunction
 
   // message port

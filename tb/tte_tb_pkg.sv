@@ -26,6 +26,7 @@ package tte_tb_pkg;
   localparam logic [11:0] ADDR_MSG_STATUS = 12'h00E;
   localparam logic [11:0] ADDR_SETTLE = 12'h00F;
   localparam logic [11:0] ADDR_LANE_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_MSG_CHECK = 12'h014;
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h100;
   localparam logic [11:0] ADDR_MESSAGE = 12'h200;
   localparam logic [11:0] ADDR_WINDOW = 12'h800;
@@ -157,6 +158,20 @@ package tte_tb_pkg;
         crc = crc ^ 16'h1021;
     end
     return crc;
+  endfunction
+
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF), most significant bit first
+  function automatic logic [11:0] response_check(logic [19:0] payload);
+    logic [11:0] remainder;
+    logic feedback;
+    remainder = 12'hFFF;
+    for (int bit_index = 19; bit_index >= 0; bit_index--) begin
+      feedback = remainder[11] ^ payload[bit_index];
+      remainder = {remainder[10:0], 1'b0};
+      if (feedback)
+        remainder = remainder ^ 12'h391;
+    end
+    return remainder;
   endfunction
 
   // raised cosine, beta 0.5, tabulated once over the span that the six cursors need

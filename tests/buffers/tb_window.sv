@@ -16,6 +16,7 @@ module tb_window;
   logic [11:0] in_value;
   logic [3:0]  in_symbol;
   logic        capture_arm;
+  logic        capture_cancel;
   logic        capture_busy;
   logic        capture_done;
   logic        corr_rd;
@@ -37,6 +38,7 @@ module tb_window;
     .in_value        (in_value),
     .in_symbol       (in_symbol),
     .capture_arm     (capture_arm),
+    .capture_cancel  (capture_cancel),
     .capture_busy    (capture_busy),
     .capture_done    (capture_done),
     .corr_rd         (corr_rd),
@@ -93,6 +95,10 @@ module tb_window;
   int          captured_first;
 
   always @(posedge clk) begin
+    if (capture_cancel) begin
+      model_armed = 1'b0;
+      model_writing = 1'b0;
+    end
     if (capture_arm) begin
       model_armed = 1'b1;
       model_writing = 1'b0;
@@ -182,6 +188,16 @@ module tb_window;
     capture_arm = 1'b0;
   endtask
 
+  task automatic cancel();
+    @(negedge clk);
+    capture_cancel = 1'b1;
+    @(negedge clk);
+    capture_cancel = 1'b0;
+    if (capture_busy) begin
+      fail("capture_busy after a cancel");
+    end
+  endtask
+
   task automatic wait_done();
     int cycles = 0;
     while (!capture_done) begin
@@ -244,6 +260,7 @@ module tb_window;
     blocked_pipe = '0;
     rst_n = 1'b0;
     capture_arm = 1'b0;
+    capture_cancel = 1'b0;
     corr_rd = 1'b0;
     corr_addr = '0;
     host_req = 1'b0;
@@ -310,8 +327,21 @@ module tb_window;
     end
     repeat (10) @(posedge clk);
 
+    // a cancel ends an armed and a running capture: no done follows, and host reads go ahead
+    arm();
+    cancel();
+    host_read(9);
+    arm();
+    repeat (300) @(posedge clk);
+    cancel();
+    repeat (1000) @(posedge clk);
+    host_read(511);
+    arm();
+    wait_done();
+    repeat (10) @(posedge clk);
+
     $display("test=window corr_checked=%0d host_reads=%0d captures=%0d errors=%0d", corr_checked, host_reads, done_pulses, errors);
-    if (corr_checked < 1224 || host_reads != 23 || done_pulses != 3) begin
+    if (corr_checked < 1224 || host_reads != 25 || done_pulses != 4) begin
       fail("not every read or capture completed");
     end
     if (errors == 0) begin

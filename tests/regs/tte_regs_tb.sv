@@ -83,6 +83,7 @@ module tte_regs_tb;
   logic [15:0]  message_timeout;
   logic [3:0]   max_retry;
   logic [3:0]   fail_limit;
+  logic         check_disable;
   logic [15:0]  ffe_init_main;
   logic [15:0]  ffe_pre_tap;
   logic [7:0]   settle_length;
@@ -96,6 +97,7 @@ module tte_regs_tb;
   logic [19:0]  withhold = '0;
   logic [35:0]  frame_start = '0;
   logic [31:0]  message_status = '0;
+  logic [7:0]   check_failures = '0;
   logic [23:0]  rot_code = '0;
   logic [31:0]  phase = '0;
   logic [63:0]  integrator = '0;
@@ -138,6 +140,7 @@ module tte_regs_tb;
     .message_timeout (message_timeout),
     .max_retry       (max_retry),
     .fail_limit      (fail_limit),
+    .check_disable   (check_disable),
     .ffe_init_main   (ffe_init_main),
     .ffe_pre_tap     (ffe_pre_tap),
     .settle_length   (settle_length),
@@ -150,6 +153,7 @@ module tte_regs_tb;
     .withhold        (withhold),
     .frame_start     (frame_start),
     .message_status  (message_status),
+    .check_failures  (check_failures),
     .rot_code        (rot_code),
     .phase           (phase),
     .integrator      (integrator),
@@ -415,16 +419,18 @@ module tte_regs_tb;
   endtask
 
   // register model
-  localparam int REGISTERS = 20;
+  localparam int REGISTERS = 21;
 
   logic [31:0] reset_value [REGISTERS];
   logic [31:0] write_mask [REGISTERS];
 
   initial begin
     reset_value = '{32'h5454_4501, 32'h0, 32'h0, 32'h7F, 32'h1000, 32'h1000, 32'h56, 32'hCC, 32'h420,
-                    32'h0023_07D0, 32'h0000_4925, 32'h0, 32'h0, 32'h0, 32'h0, 32'h40, 32'h0, 32'h0, 32'h0, 32'h0};
+                    32'h0023_07D0, 32'h0000_4925, 32'h0, 32'h0, 32'h0, 32'h0, 32'h40, 32'h0, 32'h0, 32'h0, 32'h0,
+                    32'h0};
     write_mask = '{32'h0, 32'h1, 32'h0, 32'h1FF, 32'hFFFF, 32'hFFFF, 32'hFF, 32'hFF, 32'hFFF,
-                   32'hFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'hFF, 32'h0, 32'h0, 32'h0, 32'h0};
+                   32'h1FF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'hFF, 32'h0, 32'h0, 32'h0, 32'h0,
+                   32'h0};
   end
 
   function automatic logic [31:0] status_value(input int index);
@@ -437,6 +443,7 @@ module tte_regs_tb;
       13: value = {7'b0, frame_start[35:27], 7'b0, frame_start[26:18]};
       14: value = message_status;
       16, 17, 18, 19: value = {integrator[16*(index-16) +: 16], phase[8*(index-16) +: 8], 2'b0, rot_code[6*(index-16) +: 6]};
+      20: value = {24'b0, check_failures};
       default: value = '0;
     endcase
     return value;
@@ -451,7 +458,7 @@ module tte_regs_tb;
       6: return {24'b0, ki_shift, kp_shift};
       7: return {24'b0, mu_dfe_shift, mu_ffe_shift};
       8: return {20'b0, rot_latency, rot_rate};
-      9: return {8'b0, fail_limit, max_retry, message_timeout};
+      9: return {7'b0, check_disable, fail_limit, max_retry, message_timeout};
       10: return {ffe_pre_tap, ffe_init_main};
       15: return {24'b0, settle_length};
       default: return 32'h0;
@@ -478,6 +485,8 @@ module tte_regs_tb;
     withhold = 20'($urandom);
     frame_start = {4'($urandom), 32'($urandom)};
     message_status = $urandom;
+    // derived rather than drawn, to keep the random sequence of the reset-phase tests as it was
+    check_failures = 8'(message_status[7:0] ^ 8'h5A);
     rot_code = 24'($urandom);
     phase = $urandom;
     integrator = {32'($urandom), 32'($urandom)};
@@ -508,7 +517,7 @@ module tte_regs_tb;
     end
   endtask
 
-  logic [11:0] reserved [6] = '{12'h014, 12'h020, 12'h0FF, 12'h300, 12'h5A5, 12'h7FF};
+  logic [11:0] reserved [6] = '{12'h015, 12'h020, 12'h0FF, 12'h300, 12'h5A5, 12'h7FF};
 
   task automatic test_access();
     logic [31:0] value;

@@ -4,7 +4,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build_dir=${BUILD_DIR:-$root/build/tap_transfer}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests="ack vectors nack crc_error timeout retry_exhaustion stale unexpected backpressure host reset wrap"
+tests="ack vectors nack crc_error timeout retry_exhaustion stale unexpected backpressure host reset wrap
+       check_single check_multi check_disable check_old_format check_saturation check_reset"
 mkdir -p "$build_dir" || exit 1
 cd "$root" || exit 1
 

@@ -14,7 +14,9 @@ module tap_transfer_tb;
     ANSWER_NACK,
     ANSWER_NONE,
     ANSWER_CORRUPT_PAYLOAD,
-    ANSWER_CORRUPT_HEADER
+    ANSWER_CORRUPT_HEADER,
+    ANSWER_ACK_ERROR,
+    ANSWER_NACK_ERROR
   } answer_t;
 
   logic        clk = 1'b0;
@@ -29,6 +31,7 @@ module tap_transfer_tb;
   logic        ok;
   logic [15:0] timeout = 16'd40;
   logic [3:0]  max_retry = 4'd3;
+  logic        check_disable = 1'b0;
   logic [31:0] bc_tx_data;
   logic        bc_tx_valid;
   logic        bc_tx_ready = 1'b1;
@@ -36,6 +39,7 @@ module tap_transfer_tb;
   logic        bc_rx_valid = 1'b0;
   logic        bc_rx_ready;
   logic [31:0] msg_status;
+  logic [7:0]  check_failures;
   logic        host_req = 1'b0;
   logic [7:0]  host_addr = '0;
   logic        host_ack;
@@ -56,6 +60,7 @@ module tap_transfer_tb;
     .ok          (ok),
     .timeout     (timeout),
     .max_retry   (max_retry),
+    .check_disable (check_disable),
     .bc_tx_data  (bc_tx_data),
     .bc_tx_valid (bc_tx_valid),
     .bc_tx_ready (bc_tx_ready),
@@ -63,6 +68,7 @@ module tap_transfer_tb;
     .bc_rx_valid (bc_rx_valid),
     .bc_rx_ready (bc_rx_ready),
     .msg_status  (msg_status),
+    .check_failures (check_failures),
     .host_req    (host_req),
     .host_addr   (host_addr),
     .host_ack    (host_ack),
@@ -117,6 +123,18 @@ module tap_transfer_tb;
     return value;
   endfunction
 
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF)
+  function automatic logic [11:0] response_check(input logic [19:0] payload);
+    logic [11:0] value;
+    logic feedback;
+    value = 12'hFFF;
+    for (int i = 19; i >= 0; i--) begin
+      feedback = value[11] ^ payload[i];
+      value = {value[10:0], 1'b0} ^ (feedback ? 12'h391 : 12'h000);
+    end
+    return value;
+  endfunction
+
   // expected message
   logic [31:0] expected[$];
   logic [7:0]  expected_sequence = '0;
@@ -134,7 +152,10 @@ module tap_transfer_tb;
   endfunction
 
   // far end: answer plan per copy, then ACK
+  // An ERROR answer takes its bit errors from error_plan.
   answer_t     plan[$];
+  logic [31:0] error_plan[$];
+  logic        old_format = 1'b0;
   int          answer_delay = 2;
   int          copies = 0;
   int          last_word_cycle = 0;
@@ -143,8 +164,18 @@ module tap_transfer_tb;
   int          response_due[$];
   logic        check_copies = 1'b1;
 
-  task automatic answer(input logic [3:0] code, input logic [31:0] header_word, input int delay);
-    responses.push_back({code, header_word[27:24], header_word[23:16], header_word[31:28], 12'd0});
+  function automatic logic [31:0] response_word(input logic [3:0] code, input logic [31:0] header_word);
+    logic [31:0] word;
+    word = {code, header_word[27:24], header_word[23:16], header_word[31:28], 12'd0};
+    if (!old_format) begin
+      word[11:0] = response_check(word[31:12]);
+    end
+    return word;
+  endfunction
+
+  task automatic answer(input logic [3:0] code, input logic [31:0] header_word, input int delay,
+                        input logic [31:0] error = 32'd0);
+    responses.push_back(response_word(code, header_word) ^ error);
     response_due.push_back(cycle + delay);
   endtask
 
@@ -179,6 +210,10 @@ module tap_transfer_tb;
         end
         crc = crc_words(received, received.size() - 1);
         if (action == ANSWER_NONE) begin
+        end else if (action == ANSWER_ACK_ERROR) begin
+          answer(ACK, received[0], answer_delay, error_plan.pop_front());
+        end else if (action == ANSWER_NACK_ERROR) begin
+          answer(NACK, received[0], answer_delay, error_plan.pop_front());
         end else if ((action == ANSWER_NACK) | (received[received.size() - 1] != {16'd0, crc})) begin
           answer(NACK, received[0], answer_delay);
         end else begin
@@ -324,6 +359,13 @@ module tap_transfer_tb;
     @(tick);
     if (msg_status !== wanted) begin
       fail($sformatf("msg_status %08x, expected %08x", msg_status, wanted));
+    end
+  endtask
+
+  task automatic expect_check_failures(input int count);
+    @(tick);
+    if (check_failures !== 8'(count)) begin
+      fail($sformatf("check_failures %0d, expected %0d", check_failures, count));
     end
   endtask
 
@@ -836,6 +878,181 @@ module tap_transfer_tb;
     check_slot(expected_sequence - 8'd1, TRAIN_REQ, 2'd0, 8'd0);
   endtask
 
+  // check field tests
+  int check_count = 0;
+
+  task automatic restart_counts();
+    reset_dut();
+    expected_sequence = '0;
+    check_count = 0;
+  endtask
+
+  // one TAPS message whose first answer carries the given bit errors, which must be dropped and counted, so
+  // that the copy times out and goes again
+  task automatic errored_message(input logic nack, input logic [31:0] error);
+    if (check_count == 100) begin
+      restart_counts();
+    end
+    plan = {nack ? ANSWER_NACK_ERROR : ANSWER_ACK_ERROR};
+    error_plan = {error};
+    message(TAPS, 2'($urandom_range(3)), 8'd0, {$urandom(), $urandom()}, 1'b1, 2);
+    check_count++;
+    expect_status(check_count, 0, check_count, check_count);
+    expect_check_failures(check_count);
+    if (errors > 0) begin
+      fail($sformatf("%s with error pattern %08x", nack ? "NACK" : "ACK", error));
+    end
+  endtask
+
+  task automatic test_check_single();
+    timeout = 16'd12;
+    max_retry = 4'd3;
+    answer_delay = 1;
+    for (int error_bit = 0; error_bit < 32 && errors == 0; error_bit++) begin
+      errored_message(1'b0, 32'd1 << error_bit);
+      errored_message(1'b1, 32'd1 << error_bit);
+    end
+  endtask
+
+  // every double error, triple errors in bursts and at random, on an ACK and on a NACK
+  task automatic test_check_multi();
+    logic [31:0] patterns[$];
+    logic [31:0] pattern;
+    timeout = 16'd12;
+    max_retry = 4'd3;
+    answer_delay = 1;
+    for (int first = 0; first < 32; first++) begin
+      for (int second = first + 1; second < 32; second++) begin
+        patterns.push_back((32'd1 << first) | (32'd1 << second));
+      end
+    end
+    for (int first = 0; first < 30; first++) begin
+      patterns.push_back(32'd7 << first);
+    end
+    while (patterns.size() < 496 + 30 + 100) begin
+      pattern = (32'd1 << $urandom_range(31)) | (32'd1 << $urandom_range(31)) | (32'd1 << $urandom_range(31));
+      if ($countones(pattern) == 3) begin
+        patterns.push_back(pattern);
+      end
+    end
+    for (int index = 0; index < patterns.size() && errors == 0; index++) begin
+      errored_message(1'b0, patterns[index]);
+      errored_message(1'b1, patterns[index]);
+    end
+  endtask
+
+  // with check_disable the block acts as release 1.1, so the field is not read and a NACK with bit 28 flipped
+  // completes its message
+  task automatic test_check_disable();
+    check_disable = 1'b1;
+    timeout = 16'd12;
+    max_retry = 4'd3;
+    answer_delay = 1;
+    old_format = 1'b1;
+    message(TRAIN_REQ, 2'd0, 8'd0, 64'd0, 1'b1, 1);
+    old_format = 1'b0;
+    plan = {ANSWER_ACK_ERROR};
+    error_plan = {32'h0000_0801};
+    message(TAPS, 2'd1, 8'd0, {$urandom(), $urandom()}, 1'b1, 1);
+    plan = {ANSWER_NACK_ERROR};
+    error_plan = {32'h1000_0000};
+    message(TAPS, 2'd2, 8'd0, {$urandom(), $urandom()}, 1'b1, 1);
+    plan = {ANSWER_NACK_ERROR};
+    error_plan = {32'h0000_0040};
+    message(TAPS, 2'd3, 8'd0, {$urandom(), $urandom()}, 1'b1, 2);
+    expect_status(1, 1, 0, 0);
+    expect_check_failures(0);
+    check_disable = 1'b0;
+  endtask
+
+  // a far end of the 1.1 format fails the check with every response, so the message fails after its resends
+  task automatic test_check_old_format();
+    timeout = 16'd12;
+    max_retry = 4'd2;
+    answer_delay = 1;
+    old_format = 1'b1;
+    plan = {ANSWER_NACK};
+    message(TAPS, 2'd0, 8'd0, {$urandom(), $urandom()}, 1'b0, 3);
+    expect_status(2, 0, 3, 3);
+    expect_check_failures(3);
+    old_format = 1'b0;
+    message(TRAIN_REQ, 2'd0, 8'd1, 64'd0, 1'b1, 1);
+    expect_status(2, 0, 3, 3);
+  endtask
+
+  // the check-failure counter saturates at 255
+  task automatic test_check_saturation();
+    logic [31:0] header;
+    header = {TRAIN_REQ, 4'd0, 8'd0, 16'd0};
+    for (int i = 0; i < 254; i++) begin
+      answer(ACK, header, 1, 32'h0000_0001 << (i % 32));
+    end
+    wait_idle_responses();
+    expect_check_failures(254);
+    for (int i = 0; i < 6; i++) begin
+      answer(NACK, header, 1, 32'h8000_0000 >> i);
+    end
+    wait_idle_responses();
+    expect_check_failures(255);
+    expect_status(0, 0, 0, 255);
+  endtask
+
+  // core reset in an exchange whose answers fail the check, then a host read and an answer with a bad
+  // check in the first cycle after it
+  task automatic test_check_reset();
+    logic [31:0] header;
+    int start;
+    timeout = 16'd30;
+    max_retry = 4'd3;
+    answer_delay = 1;
+    ready_percent = 100;
+    plan = {ANSWER_ACK_ERROR, ANSWER_NACK_ERROR};
+    error_plan = {32'h0000_0003, 32'h1000_0000};
+    start_message(TAPS, 2'd1, 8'd0, {$urandom(), $urandom()});
+    start = cycle;
+    while (check_failures != 8'd2) begin
+      @(tick);
+      if (cycle - start > 1000) begin
+        fail("the errored answers were not counted");
+        break;
+      end
+    end
+    expect_status(1, 0, 1, 2);
+    #1;
+    rst_n = 1'b0;
+    #1;
+    if (check_failures != 8'd0 | msg_status != 32'd0) begin
+      fail("counters not cleared by the core reset");
+    end
+    repeat (3) @(tick);
+    incoming = {};
+    responses = {};
+    response_due = {};
+    plan = {};
+    copies = 0;
+    expected_sequence = '0;
+
+    @(tick);
+    rst_n = 1'b1;
+    header = {TAPS, 4'd1, 8'd0, 16'd0};
+    bc_rx_valid = 1'b1;
+    bc_rx_data = response_word(ACK, header) ^ 32'h0000_0100;
+    host_req = 1'b1;
+    host_addr = 8'h00;
+    @(tick);
+    @(tick);
+    bc_rx_valid = 1'b0;
+    if (!host_ack) begin
+      fail("host read in the first cycle after reset not acknowledged after two cycles");
+    end
+    host_req = 1'b0;
+    repeat (2) @(tick);
+    expect_check_failures(1);
+    expect_status(0, 0, 0, 1);
+    message(TRAIN_REQ, 2'd0, 8'd0, 64'd0, 1'b1, 1);
+    expect_check_failures(1);
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -855,6 +1072,12 @@ module tap_transfer_tb;
       "host": test_host();
       "reset": test_reset();
       "wrap": test_wrap();
+      "check_single": test_check_single();
+      "check_multi": test_check_multi();
+      "check_disable": test_check_disable();
+      "check_old_format": test_check_old_format();
+      "check_saturation": test_check_saturation();
+      "check_reset": test_check_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(tick);
