@@ -36,7 +36,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # limits
-# Insertion delay and skew at the registers, in ns. The register clock has no limit of its own.
+# Insertion delay and skew, in ns. The register clock has no limit of its own.
 set limits {
   clk_core  {2.7 0.6}
   clk_lane0 {2.7 0.5}
@@ -46,45 +46,65 @@ set limits {
   clk_reg   {}
 }
 
-# Registers are measured apart from the clock gates and the macros, whose clock pins are meant to
-# be early. Arrivals are the late ones, so skew is the spread of the late arrivals.
+# Each clock is measured twice: at its registers alone, and at every leaf sink, which adds the SRAM
+# clock pins that the tree clocks early on purpose. Clock-gate clock pins are not leaf sinks and are
+# left out of both. Arrivals are the late ones, so skew is the spread of the late arrivals. A miss over
+# every sink is accepted only while signoff/pending lists it under clock-skew-all-sinks:CLOCK.
+set pending {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  set pending [read $pending_file]
+  close $pending_file
+}
 set failures 0
+set accepted 0
 set core_mean {}
 set report [open $report_dir/$report_name.txt w]
-puts $report [format "%-10s %6s %10s %8s %8s %8s %10s %17s %s" clock sinks insertion skew earliest mean limit margin result]
+puts $report [format "%-10s %-9s %6s %10s %8s %8s %8s %10s %17s %s" clock sinks count insertion skew earliest mean limit margin result]
 dict for {clock limit} $limits {
-  set arrivals {}
+  set arrivals [dict create registers {} all {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_slgcp* $cell] || [string match RM_IHPSG13_* $cell]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  if {![llength $arrivals]} {
-    puts $report [format "%-10s %6d %10s %8s %8s %8s %10s %17s %s" $clock 0 - - - - - - FAIL]
-    incr failures
-    continue
-  }
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  if {$clock eq "clk_core"} {
-    set core_mean $mean
-  }
-  set result -
-  set margin -
-  if {[llength $limit]} {
-    lassign $limit insertion_limit skew_limit
-    set margin [format "%.3f/%.3f" [expr {$insertion_limit - $high}] [expr {$skew_limit - ($high - $low)}]]
-    set result [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
-    if {$result eq "FAIL"} {
-      incr failures
+    if {[string match sg13g2_slgcp* $cell]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend arrivals all $arrival
+    if {![string match RM_IHPSG13_* $cell]} {
+      dict lappend arrivals registers $arrival
     }
-    set limit [format "%.1f/%.1f" $insertion_limit $skew_limit]
-  } else {
-    set limit -
   }
-  puts $report [format "%-10s %6d %10.3f %8.3f %8.3f %8.3f %10s %17s %s" $clock [llength $arrivals] $high \
-    [expr {$high - $low}] $low $mean $limit $margin $result]
+  foreach sinks {registers all} {
+    set values [dict get $arrivals $sinks]
+    if {![llength $values]} {
+      puts $report [format "%-10s %-9s %6d %10s %8s %8s %8s %10s %17s %s" $clock $sinks 0 - - - - - - FAIL]
+      incr failures
+      continue
+    }
+    set high [tcl::mathfunc::max {*}$values]
+    set low [tcl::mathfunc::min {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$clock eq "clk_core" && $sinks eq "registers"} {
+      set core_mean $mean
+    }
+    set result -
+    set margin -
+    set shown_limit -
+    if {[llength $limit]} {
+      lassign $limit insertion_limit skew_limit
+      set margin [format "%.3f/%.3f" [expr {$insertion_limit - $high}] [expr {$skew_limit - ($high - $low)}]]
+      set result [expr {$high <= $insertion_limit && $high - $low <= $skew_limit ? "pass" : "FAIL"}]
+      if {$result eq "FAIL"} {
+        if {$sinks eq "all" && [regexp -line "^clock-skew-all-sinks:$clock\\s" $pending]} {
+          set result "FAIL pending"
+          incr accepted
+        } else {
+          incr failures
+        }
+      }
+      set shown_limit [format "%.1f/%.1f" $insertion_limit $skew_limit]
+    }
+    puts $report [format "%-10s %-9s %6d %10.3f %8.3f %8.3f %8.3f %10s %17s %s" $clock $sinks [llength $values] $high \
+      [expr {$high - $low}] $low $mean $shown_limit $margin $result]
+  }
 }
 
 # macro clock pins
@@ -102,6 +122,9 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
 }
 close $report
 puts [exec cat $report_dir/$report_name.txt]
+if {$accepted} {
+  puts "$accepted misses over every sink are listed in signoff/pending"
+}
 if {$failures} {
-  error "$failures clocks miss their insertion delay or skew limit at the $corner corner"
+  error "$failures measures miss their insertion delay or skew limit at the $corner corner"
 }
