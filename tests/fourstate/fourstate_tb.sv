@@ -272,6 +272,22 @@ module fourstate_tb;
   integer    received = 0;
   integer    accepted_length = 0;
   integer    idle = 0;
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF)
+  function [11:0] response_check;
+    input [19:0] payload;
+    integer bit_index;
+    reg feedback;
+    begin
+      response_check = 12'hFFF;
+      for (bit_index = 19; bit_index >= 0; bit_index = bit_index - 1) begin
+        feedback = response_check[11] ^ payload[bit_index];
+        response_check = {response_check[10:0], 1'b0};
+        if (feedback) response_check = response_check ^ 12'h391;
+      end
+    end
+  endfunction
+
+  reg [19:0] payload;
   reg [31:0] response [0:15];
   integer    response_due [0:15];
   integer    response_head = 0;
@@ -334,7 +350,8 @@ module fourstate_tb;
             default: ;
           endcase
         end
-        response[response_tail % 16] = {good ? 4'd8 : 4'd9, message[0][27:24], message[0][23:16], message[0][31:28], 12'd0};
+        payload = {good ? 4'd8 : 4'd9, message[0][27:24], message[0][23:16], message[0][31:28]};
+        response[response_tail % 16] = {payload, response_check(payload)};
         response_due[response_tail % 16] = core_cycle + ACK_DELAY;
         response_tail = response_tail + 1;
         received = 0;

@@ -393,8 +393,21 @@ module laneclock_tb;
     return crc;
   endfunction
 
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF)
+  function automatic logic [11:0] response_check(logic [19:0] payload);
+    logic [11:0] remainder = 12'hFFF;
+    logic feedback;
+    for (int bit_index = 19; bit_index >= 0; bit_index--) begin
+      feedback = remainder[11] ^ payload[bit_index];
+      remainder = {remainder[10:0], 1'b0};
+      if (feedback) remainder = remainder ^ 12'h391;
+    end
+    return remainder;
+  endfunction
+
   function automatic void far_end_word(logic [31:0] word);
     logic [31:0] header;
+    logic [19:0] payload;
     logic [31:0] body [$];
     bit          good;
     bit          duplicate;
@@ -428,7 +441,8 @@ module laneclock_tb;
     if (!good) begin
       bad_messages++;
     end
-    responses.push_back({good ? 4'd8 : 4'd9, header[27:24], header[23:16], header[31:28], 12'd0});
+    payload = {good ? 4'd8 : 4'd9, header[27:24], header[23:16], header[31:28]};
+    responses.push_back({payload, response_check(payload)});
     response_due.push_back(core_cycle + ACK_DELAY);
     received.delete();
   endfunction
