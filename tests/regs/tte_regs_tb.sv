@@ -313,8 +313,18 @@ module tte_regs_tb;
 
   longint core_reset_edge = 0;
 
+  real    core_reset_time = 0.0;
+
   always @(negedge core_rst_n) begin
     core_reset_edge = reg_edge;
+    core_reset_time = $realtime;
+  end
+
+  // a start lowers request_low; one at the very instant of the reset may go either way
+  always @(negedge u_bridge.request_low) begin
+    if (reg_rst_n && !core_rst_n && $realtime - core_reset_time > 0.05) begin
+      fail("start while the core is in reset");
+    end
   end
 
   // the requester sits in the register domain and is reset with it
@@ -834,6 +844,8 @@ module tte_regs_tb;
   endtask
 
   // one write or read with a reset of one domain landing in a chosen phase
+  int dropped_access_delay = 0;
+
   task automatic reset_during_transfer(input bit core, input bit write, input bit use_window, input phase_t phase_wanted,
                                        input bit metastable = 1'b0, input bit core_path_late = 1'b0);
     logic [31:0] old_value;
@@ -929,8 +941,18 @@ module tte_regs_tb;
     end
 
     // the first access after the reset ends is the read-back
+    // A memory access that a register reset drops still completes in the core, and the read-back waits for it.
     wait (rst_core_n && rst_reg_n);
     transfer(1'b0, TARGET, 32'h0);
+    if (!core && acked) begin
+      if (ack_edge - start_edge > 6 + (2 * window_wait[3] + 4) / 5) begin
+        fail($sformatf("read-back after a register reset acknowledged at edge %0d after its start, window wait %0d",
+                       ack_edge - start_edge, window_wait[3]));
+      end
+      if (ack_edge - start_edge > dropped_access_delay) begin
+        dropped_access_delay = int'(ack_edge - start_edge);
+      end
+    end
     executed_after = core_writes - writes_at_reset;
     if (core) begin
       if (write) begin
@@ -1036,6 +1058,10 @@ module tte_regs_tb;
       if (i[1] && start_edge - release_edge < 16) begin
         first_start_histogram[core][start_edge - release_edge]++;
       end
+      // the first start of a request that waits through the reset, against Timing
+      if (i[1] && (start_edge - release_edge < 5 || start_edge - release_edge > (core ? 7 : 6))) begin
+        fail($sformatf("first start at edge %0d after the %s reset rises", start_edge - release_edge, core ? "core" : "register"));
+      end
     end
   endtask
 
@@ -1077,6 +1103,7 @@ module tte_regs_tb;
                  phase_hits[core][3], phase_hits[core][4], phase_hits[core][5]);
       end
       $display("accesses completed without acknowledge after a register reset: %0d", withdrawn_accesses);
+      $display("first transfer after a register reset, latest reg_ack edge after its start: %0d", dropped_access_delay);
       $display("core resets with a late core-state path %0d, with a late acknowledge path %0d", metastable_cases[1], metastable_cases[0]);
       test_first_access();
       for (int core = 0; core < 2; core++) begin
