@@ -40,8 +40,9 @@ module tte_reg_bridge (
   logic [31:0] response_data;
 
   // core state seen from the register side
-  // The reset synchronizer stretches a short core reset to at least one clk_reg cycle, so that a waiting request
-  // is always withdrawn. The synchronizer behind it makes the asynchronous assertion safe to sample.
+  // The reset synchronizer holds a core reset of any length until the second clk_reg edge after the core leaves
+  // it, so that a waiting request is always withdrawn. The synchronizer behind it makes the asynchronous
+  // assertion safe to sample for the withdrawal and the acknowledge.
   tte_reset_sync u_core_state (
     .clk       (clk_reg),
     .rst_n_in  (core_rst_n),
@@ -66,7 +67,11 @@ module tte_reg_bridge (
   // register side
   // A late acknowledge synchronizer could otherwise restart a finished transfer from the values still held in the
   // reg_ack cycle.
-  assign start = request_low & reg_req & !reg_ack & !ack_seen & core_up;
+  // A start also needs core_ready, which falls with the core reset, because core_up lags the reset by two edges
+  // and the core could take a start from that lag after its reset and then again once it is withdrawn and raised.
+  // An edge that meets the fall of core_ready may start or not. The core is then in reset and takes nothing
+  // until it has seen the withdrawal, and the command is loaded again at the next start.
+  assign start = request_low & reg_req & !reg_ack & !ack_seen & core_up & core_ready;
   assign complete = !request_low & core_up & ack_seen;
 
   // a request is withdrawn while the core is in reset and raised again once it is out
