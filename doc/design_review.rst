@@ -43,8 +43,8 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
    * - R6
      - A core reset during a read gave ``reg_ack`` with cleared data while the core was in reset. A register reset after the core had written a register dropped a request whose write had already taken effect.
      - medium
-     - The register side sees the core's reset state through its own synchronizer and never acknowledges while it sees the core in reset. It withdraws a request during a core reset and raises it again afterwards. The outcome of a reset of either side at every phase of a read and a write is specified in the chapter Interface under Resets.
-     - ``test=core_reset_phases,register_reset_phases,core_reset,core_reset_message,stopped_resets`` (each reset at each phase of a read and a write, an access in the first cycle after each reset ends, a core reset in data mode and in the middle of a message, and core and lane resets with the lane clocks stopped), and ``tests/regs/run.sh``
+     - The register side sees the core's reset state through its own synchronizer and never acknowledges while it sees the core in reset. It withdraws a request during a core reset and raises it again afterwards. Its reset synchronizer holds a core reset of any length from the assertion until the second ``clk_reg`` edge after the core leaves reset. No transfer starts while it holds the reset or while the synchronized state still shows the core in reset, so the core never takes a request that is then withdrawn and raised a second time. The outcome of a reset of either side at every phase of a read and a write is specified in the chapter Interface under Resets.
+     - ``test=core_reset_phases,register_reset_phases,core_reset,core_reset_message,stopped_resets`` (each reset at each phase of a read and a write, an access in the first cycle after each reset ends, a core reset in data mode and in the middle of a message, and core and lane resets with the lane clocks stopped), and ``tests/regs/run.sh`` (the register bench, with the first start after each reset checked against Timing, and the bridge bench, with core resets of 1.0 to 22.5 ns, the shorter ones ending just before a ``clk_reg`` edge with no ``clk_core`` edge inside, each checked for one access and one ``reg_ack`` per transfer, no start while the core is in reset and the first start at the 5th to 7th edge after the rise)
    * - R7
      - Sizing the outline before scan replacement missed 14.5 um2 a flop, 72,600 um2 for 5,000 flops, and the placed design would have sat near 56%.
      - medium
@@ -95,8 +95,6 @@ Open items
 R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
 The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under ECO 1).
-
-The register bridge can perform one write twice after a short core reset, in release 1.1 and in release 1.2, which does not change the bridge. The register side learns of a core reset through ``core_up``, which lags the reset by two ``clk_reg`` edges, and for those two edges it still starts a transfer. If the core leaves reset and samples the idle request before the start arrives, it takes the request, the register side then withdraws it when ``core_up`` falls and starts it again when ``core_up`` returns, and the core performs the access a second time. This needs the bridge to start a transfer at the first or second ``clk_reg`` edge after ``rst_core_n`` falls and the third ``clk_core`` edge after the reset ends to come no later than that start. It breaks the rule of the chapter Interface, under Register port, that the core performs exactly one access for each transfer, and a write of ``CONTROL.restart`` then returns to training twice. ``tests/regs/bridge_reset.sh`` shows it on the RTL of release 1.1 (two writes and two restart pulses in three of its six cases) and is not part of CI. The unit bench of the registers hits it with seeds 43, 90 and 91 among others (11 of seeds 1 to 400), while its CI seeds 1 to 3 pass. It is not fixed. A fix must either keep the core from taking a request for as long as ``core_up`` can lag, or keep the bridge from withdrawing and repeating a request that the core may already have taken.
 
 The database of release 1.1 is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Runs clean1 and clean2 built the same routed database, and run clean3 built a different one from the same commit, from scan stitching on. It passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded; setup +0.194 ns and hold +0.059 ns against +0.193 and +0.052 ns). The flow scripts of release 1.1 are frozen, so the sort was not changed. Release 1.2 is made on the database of release 1.1 as released.
 

@@ -357,7 +357,7 @@ Transfer
 
 A requester starts a transfer by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and it holds all four unchanged until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one ``clk_reg`` cycle. For a read, ``reg_rdata`` holds the data in that cycle. For a write, ``reg_rdata`` is 0 in that cycle. The requester may keep ``reg_req`` high to start the next transfer, with new values driven from the cycle after ``reg_ack``.
 
-The bridge starts a transfer at a rising edge of ``clk_reg`` at which ``reg_req`` is high and the bridge is ready, and it samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` at that edge. It is ready when it has no transfer in progress, when the edge does not end a ``reg_ack`` cycle, when the previous transfer's acknowledge has returned low, and when it sees the core out of reset. The request then crosses to the core clock, the core performs the access, and the acknowledge crosses back.
+The bridge starts a transfer at a rising edge of ``clk_reg`` at which ``reg_req`` is high and the bridge is ready, and it samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` at that edge. It is ready when it has no transfer in progress, when the edge does not end a ``reg_ack`` cycle, when the previous transfer's acknowledge has returned low, and when it sees the core out of reset. It sees a core reset of any length from the assertion on, and sees the core out of reset again at the edge that Timing gives for the first start after ``rst_core_n`` rises, so no transfer starts while the core is in reset. The request then crosses to the core clock, the core performs the access, and the acknowledge crosses back.
 
 The core performs exactly one access for each transfer, except where a reset intervenes (see Resets). Transfers are performed in the order in which they start, and one transfer never overlaps the next.
 
@@ -647,7 +647,7 @@ Function accesses to a memory always win, and a host access waits until the memo
      - Host waits while
      - Largest n
    * - registers
-     - never
+     - never, except for the first transfer after a register reset, which waits for a memory access that the reset dropped (see Resets)
      - no memory request
    * - snapshot memory
      - a store or restore runs
@@ -708,7 +708,7 @@ The table gives the effect of each reset at the ports while it is asserted and a
      - Lane N comes up when its samples arrive again. Training restarts once no lane is down, beginning with a ``TRAIN_REQ`` for PAM-2 training, or for PAM-16 training in a fallback attempt.
    * - register
      - ``reg_ack`` and ``reg_rdata`` are 0. The core and every register keep their state.
-     - The next transfer starts as given under Timing.
+     - The next transfer starts as given under Timing. A memory access that the reset drops still completes in the core, so the next transfer's ``reg_ack`` can come up to that memory's largest n (Waits and collisions) later than under Timing.
 
 Register transfer
 -----------------
