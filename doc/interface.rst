@@ -314,6 +314,8 @@ The testbench models the far end with the behaviour below, and the block depends
 
 The far end reads the payload length from the header. A duplicate must be recognised by the whole message, because a comparison of the sequence number alone would take a new request for a resend after 255 failed messages. The 16-cycle rule ends a message that a core reset has cut. The block never pauses that long inside a message, and after a core reset it sends nothing for at least 16 cycles.
 
+The block does not watch the line in data mode. After a far-end reset its PAM-2 frames reach the east port as data until the host writes ``CONTROL.restart``.
+
 Training frames
 ---------------
 
@@ -530,6 +532,8 @@ Fields
 ``DESKEW``, ``FRAME_START01``, ``FRAME_START23``
    The withhold counts (0 to 20) applied by the last deskew, and each lane's frame start (0 to P - 1) found by the last correlation, as an index into that lane's window.
 
+   ``DESKEW`` reads 0 from a return to training or to IDLE until the sequencer writes the next counts, lane by lane in the last 8 core cycles of CORRELATE. A count above 20 reads modulo 32 for at most 7 core cycles, until the training failure that it causes clears it. ``FRAME_START01`` and ``FRAME_START23`` read 0 from the start of a correlator pass until the lane's frame start is found, and 0 for a lane without one.
+
 ``MSG_STATUS``, ``MSG_CHECK``
    Counters of the back channel. Each saturates at 255 and clears only at a core reset. ``MSG_CHECK`` counts every response whose check is wrong, also one that arrives with no message outstanding, and each of these is counted in the dropped responses of ``MSG_STATUS`` as well.
 
@@ -584,7 +588,7 @@ A snapshot holds the coefficient record of every lane, eight words a lane.
      - FFE c0 (main)
      - FFE c-1 (pre-cursor)
    * - 1
-     - c2
+     - c2 (0 if absent)
      - c1
    * - 2
      - c4 (0 if absent)

@@ -26,7 +26,7 @@ The sequencer holds the state that ``STATUS.state`` shows. The normal order is I
      - Exit
    * - 0
      - IDLE
-     - Waits for ``CONTROL.enable``. The strobe runs, so the buffers stay drained.
+     - Waits for ``CONTROL.enable``. The strobe runs at the rate of the slowest lane, so a faster lane can overflow in IDLE and ``STATUS`` shows its overflow bit. REQ_PAM2 flushes every buffer.
      - enable set, to REQ_PAM2
    * - 1
      - REQ_PAM2
@@ -144,7 +144,7 @@ The lane controls follow the state. The mode is sampled by the buffer with each 
      - 0
      - 0
 
-Adaptation and the timing loop are off in the request states because the far end may still send another kind of signal there, such as precoded data after a return from data mode. With ``timing_en`` low the NCO keeps turning at the held frequency, so a fallback attempt, which skips BLIND, starts PAM-16 training close to the old timing. The lanes are cleared when the link returns to IDLE, so that no held frequency keeps stepping the rotator there. Both adaptation enables are also low from the end of a counted phase until its snapshot store is done, so that a snapshot is not taken from taps that move. The DFE taps are frozen from TAPS on, so the taps sent to the precoder are the ones the lane holds. The strobe enable of ``tte_deskew`` is low only in the cycle of a flush or recenter and in the cycle after it. The timing loop therefore gets samples in every state in which it runs.
+Adaptation and the timing loop are off in the request states because the far end may still send another kind of signal there, such as precoded data after a return from data mode. With ``timing_en`` low the NCO keeps turning at the held frequency, so a fallback attempt, which skips BLIND, starts PAM-16 training close to the old timing. The lanes are cleared when the link returns to IDLE, so that no held frequency keeps stepping the rotator there. The integrator then reads 0. The rotator code and the phase hold, with the phase at what the samples still in the pipeline at the return added, a few LSB. The exception is a rotator step whose first sample at the new code is still in the buffer at the return. That sample moves the phase by 4 LSB, the rotator steps back once, at least ``rot_rate`` valid symbols after the return, and the phase then returns to within a few LSB of 0. Both adaptation enables are also low from the end of a counted phase until its snapshot store is done, so that a snapshot is not taken from taps that move. The DFE taps are frozen from TAPS on, so the taps sent to the precoder are the ones the lane holds. The strobe enable of ``tte_deskew`` is low only in the cycle of a flush or recenter and in the cycle after it. The timing loop therefore gets samples in every state in which it runs.
 
 Correlation
 ===========
