@@ -178,7 +178,7 @@ Rotator codes
 
 The lane datapath takes the step out of its interpolator phase when the first sample at the new code leaves the buffer. It relies on the 12.0 ns latency and on the buffer occupancy set by ``ROTATOR.rot_latency``. An AFE or a testbench model that applies a code at any other lane edge breaks this relation.
 
-Between two steps of one lane lie at least ``ROTATOR.rot_rate`` valid symbols, so the steps are at least ``rot_rate`` + 1 valid symbols apart (33 at the reset value). The code is 0 in and after a core reset and moves only while timing recovery runs.
+Between two steps of one lane lie at least ``ROTATOR.rot_rate`` valid symbols, so the steps are at least ``rot_rate`` + 1 valid symbols apart (33 at the reset value). The code is 0 in and after a core reset and moves only while timing recovery runs, except for the one step back in IDLE that the chapter Training describes under Training sequence.
 
 East port
 =========
