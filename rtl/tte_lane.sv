@@ -266,7 +266,21 @@ module tte_lane #(
   localparam int LOOP_CYCLES = 11;
   localparam int LOOP_LIMIT = 12;
 
-  loop_latency: assert property (@(posedge clk) disable iff (!rst_n) nco_load == $past(in_valid, LOOP_CYCLES - 1));
+  // a reset shorter than the loop leaves pops from before it in the history of
+  // $past, so the comparison waits until the pipeline has refilled. the counter
+  // has no load in the netlist.
+  logic [3:0] loop_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_settle <= '0;
+    end else if (loop_settle != 4'(LOOP_CYCLES - 1)) begin
+      loop_settle <= loop_settle + 4'd1;
+    end
+  end
+
+  loop_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    loop_settle != 4'(LOOP_CYCLES - 1) || nco_load == $past(in_valid, LOOP_CYCLES - 1));
   loop_limit: assert property (@(posedge clk) LOOP_CYCLES <= LOOP_LIMIT);
 
 endmodule

@@ -1,23 +1,25 @@
 #!/bin/bash
-# Bit-exact check of tte_lane against the vectors of model/gen_lane_vectors.py.
+# Bit-exact check of tte_lane against the vectors of model/gen_lane_vectors.py,
+# then the short-reset bench. RTL_DIR selects the RTL copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 build=${LANE_BUILD:-$root/build/lane}
 mkdir -p "$build"
 
-sources=(
+lane_sources=(
   "$root/tests/lane/sg13g2_slgcp_1.v"
-  "$root/rtl/tte_clock_gate.sv"
-  "$root/rtl/tte_interp.sv"
-  "$root/rtl/tte_ffe.sv"
-  "$root/rtl/tte_dfe.sv"
-  "$root/rtl/tte_ted.sv"
-  "$root/rtl/tte_loop_filter.sv"
-  "$root/rtl/tte_nco.sv"
-  "$root/rtl/tte_lane.sv"
-  "$root/tests/lane/tte_lane_check.sv"
+  "$rtl/tte_clock_gate.sv"
+  "$rtl/tte_interp.sv"
+  "$rtl/tte_ffe.sv"
+  "$rtl/tte_dfe.sv"
+  "$rtl/tte_ted.sv"
+  "$rtl/tte_loop_filter.sv"
+  "$rtl/tte_nco.sv"
+  "$rtl/tte_lane.sv"
 )
+sources=("${lane_sources[@]}" "$root/tests/lane/tte_lane_check.sv")
 
 compile() {
   local taps=$1
@@ -70,4 +72,47 @@ else
 fi
 
 [ $status -eq 0 ] && echo "LANE VECTORS PASS" || echo "LANE VECTORS FAIL"
+
+# short core resets
+bench_sources=(
+  "$rtl/tte_sync.sv"
+  "$rtl/tte_reset_sync.sv"
+  "${lane_sources[@]}"
+)
+
+build_bench() {
+  local top=$1
+  rm -rf "${build:?}/$top"
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
+    --top-module "$top" --Mdir "$build/$top" -o "$top" \
+    "${bench_sources[@]}" "$root/tests/lane/$top.sv" > "$build/$top.build.log" 2>&1
+}
+
+run_bench() {
+  local top=$1
+  shift
+  local log
+  log="$build/$top.$(echo "$*" | tr -d '+' | tr ' =' '_.').log"
+  timeout 600 "$build/$top/$top" "$@" > "$log" 2>&1 || true
+  if grep -q '^TEST PASS$' "$log" && ! grep -q -E '^ERROR|Assertion failed|%Error' "$log"; then
+    echo "pass  $top $*  $(grep -v '^test=' "$log" | grep -m1 -E 'compared|issued')"
+  else
+    echo "FAIL  $top $*  (see $log)"
+    grep -m3 -E '^ERROR|Assertion failed|%Error' "$log" || true
+    status=1
+  fi
+}
+
+for top in tb_lane_reset; do
+  if ! build_bench $top; then
+    echo "FAIL  build of $top (see $build/$top.build.log)"
+    status=1
+  fi
+done
+if [ -x "$build/tb_lane_reset/tb_lane_reset" ]; then
+  run_bench tb_lane_reset +test=short
+  run_bench tb_lane_reset +test=stopped
+fi
+
+[ $status -eq 0 ] && echo "LANE PASS" || echo "LANE FAIL"
 exit $status
