@@ -14,11 +14,13 @@ module tte_nco (
 );
 
   localparam logic signed [7:0] CENTRE_LIMIT = 8'sd3;
+  localparam logic [7:0]        TAG_LIMIT = 8'd64;
 
   logic [23:0]       accumulator;
   logic [7:0]        count;
   logic signed [7:0] centre;
   logic              allowed;
+  logic              step_pending;
   logic              step_up;
   logic              step_down;
   logic [23:0]       loop_term;
@@ -27,10 +29,14 @@ module tte_nco (
   assign phase = accumulator[23:16];
   assign centre = accumulator[23:16];
 
-  // the rotator walks the interpolator phase back inside +/-3, which also hands
-  // the frequency over as the phase ramps. the limit must stay above half a step
-  // (2) or the code would toggle.
-  assign allowed = in_valid & (count >= rot_rate);
+  // the buffer holds one step tag, so a step waits until the previous one has
+  // left the phase. a tag dropped by a lane reset or a clear is given up after
+  // TAG_LIMIT samples, more than the 61 that a kept tag can take.
+  assign allowed = in_valid & (count >= rot_rate) & (~step_pending | (count >= TAG_LIMIT));
+
+  // the rotator steps where the interpolator phase reaches +/-3, which also
+  // hands the frequency over as the phase ramps. the limit must stay above half
+  // a step (2) or the code would toggle.
   assign step_up = allowed & (centre >= CENTRE_LIMIT);
   assign step_down = allowed & (centre <= -CENTRE_LIMIT);
 
@@ -54,6 +60,17 @@ module tte_nco (
           count <= count + 8'd1;
         end
       end
+    end
+  end
+
+  // a clear keeps the pending step, because its tag can still be in the buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pending <= 1'b0;
+    end else if (step_up || step_down) begin
+      step_pending <= 1'b1;
+    end else if (phase_step) begin
+      step_pending <= 1'b0;
     end
   end
 

@@ -13,6 +13,7 @@ KP_POSITION = 12
 KI_POSITION = 4
 PHASE_STEP = 4 << 16
 CENTRE_LIMIT = 3
+TAG_LIMIT = 64
 FINE_SHIFT = 2
 
 
@@ -121,6 +122,7 @@ class Lane:
 
         self.phase = 0
         self.rotator_count = 0
+        self.step_pending = 0
         self.rot_code = 0
         self.rot_step = 0
         self.rot_dir = 0
@@ -241,7 +243,7 @@ class Lane:
         if s10["valid"]:
             phase += s10["delta"]
             step = 0
-            if count >= cfg["rot_rate"]:
+            if count >= cfg["rot_rate"] and (not self.step_pending or count >= TAG_LIMIT):
                 centre = wrap(self.phase >> 16, 8)
                 if centre >= CENTRE_LIMIT:
                     step = 1
@@ -253,6 +255,11 @@ class Lane:
                 rot_step, rot_dir = 1, int(step > 0)
             else:
                 count = min(count + 1, 255)
+        step_pending = self.step_pending
+        if rot_step:
+            step_pending = 1
+        elif i["in_valid"] and self.tag:
+            step_pending = 0
         if i["in_valid"] and self.tag:
             phase += -PHASE_STEP if self.tag_dir else PHASE_STEP
         phase &= 0xFFFFFF
@@ -330,6 +337,7 @@ class Lane:
         self.previous_error, self.previous_level = previous_error, previous_level
         self.integrator, self.phase = integrator, phase
         self.rotator_count = count
+        self.step_pending = step_pending
         self.rot_code, self.rot_step, self.rot_dir = rot_code, rot_step, rot_dir
         self.s1, self.s2, self.s3, self.s4, self.s5 = n1, n2, n3, n4, n5
         self.s6, self.s7, self.s8, self.s9, self.s10 = n6, n7, n8, n9, n10

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Bit-exact check of tte_lane against the vectors of model/gen_lane_vectors.py,
-# then the short-reset bench. RTL_DIR selects the RTL copy.
+# then the reset and rotator benches. RTL_DIR selects the RTL copy.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -73,10 +73,12 @@ fi
 
 [ $status -eq 0 ] && echo "LANE VECTORS PASS" || echo "LANE VECTORS FAIL"
 
-# short core resets
+# short core resets and held rotator steps
 bench_sources=(
   "$rtl/tte_sync.sv"
   "$rtl/tte_reset_sync.sv"
+  "$rtl/tte_lane_capture.sv"
+  "$rtl/tte_ebuf_read.sv"
   "${lane_sources[@]}"
 )
 
@@ -103,7 +105,7 @@ run_bench() {
   fi
 }
 
-for top in tb_lane_reset; do
+for top in tb_lane_reset tb_rotator_hold; do
   if ! build_bench $top; then
     echo "FAIL  build of $top (see $build/$top.build.log)"
     status=1
@@ -112,6 +114,13 @@ done
 if [ -x "$build/tb_lane_reset/tb_lane_reset" ]; then
   run_bench tb_lane_reset +test=short
   run_bench tb_lane_reset +test=stopped
+fi
+if [ -x "$build/tb_rotator_hold/tb_rotator_hold" ]; then
+  run_bench tb_rotator_hold +test=hold +integrator=3355
+  run_bench tb_rotator_hold +test=hold +integrator=-3355
+  run_bench tb_rotator_hold +test=hold +integrator=7000
+  run_bench tb_rotator_hold +test=hold +integrator=-7000
+  run_bench tb_rotator_hold +test=lane_reset +integrator=-3355
 fi
 
 [ $status -eq 0 ] && echo "LANE PASS" || echo "LANE FAIL"
