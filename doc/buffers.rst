@@ -208,10 +208,11 @@ The phase error is then one sample of 1/64 UI. The testbench has no flop
 delays, and there every step at +/-200 ppm is tagged on the exact sample except
 where a lane edge and a core edge coincide (one of 666 steps in one run).
 
-Only one step can be pending. The next ``rot_step`` must not come before the
-cycle in which the tagged sample is popped, which holds while ``rot_rate`` is
-larger than the fill plus ``rot_latency`` (at most 27 pops with 20 strobes of
-deskew). An assertion in ``tte_ebuf_read`` checks this.
+Only one step can be pending. The NCO takes no step until the previous step
+has left the interpolator phase, in every state of the link (chapter Lane
+datapath, Rotator hand-over). The fill is at most 32 and ``rot_latency`` at most
+15, so a tagged sample is popped at most 48 pops after its record. An assertion
+in ``tte_ebuf_read`` checks that no step is recorded while a tag is pending.
 
 Training windows
 ----------------

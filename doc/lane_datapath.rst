@@ -190,8 +190,8 @@ point of the reference channel its error grows by about 0.75 LSB rms of the
 equalized value per 1/256 UI of phase, which is 6 LSB rms at 1/32 UI and barely
 less than taking the nearest sample. At 1/4 UI it leaves about 3% of the main
 cursor as first pre-cursor, which is more than PAM-16 can take. The rotator
-therefore keeps the phase within +/-3 (see below), where the error is 1.2 LSB
-rms or less.
+therefore steps where the phase reaches +/-3 (see below), and within +/-3 the
+error is 1.2 LSB rms or less.
 
 FFE
 ---
@@ -332,16 +332,17 @@ integrator only.
 Rotator hand-over
 ~~~~~~~~~~~~~~~~~
 
-The rotator follows the interpolator phase. While the phase is at or beyond
-+3 the code steps up, and while it is at or below -3 the code steps down, which
-moves the phase by 4 LSB (1/64 UI) toward zero. Steps are taken only on a
-valid symbol, one at a time, with at least ``rot_rate`` valid symbols between
-two steps. Code +1 delays the lane clock by 1/64 UI, and ``rot_step`` and
-``rot_dir`` pulse for one cycle with the change. The frequency needs no path of
-its own, because the integrator ramps the phase and each step takes one ramp
-of 4 LSB back out. At 200 ppm that is one step in 78 symbols, and the steps are
-allowed up to one in 33 symbols at the reset ``rot_rate``. The limit of 3 is the
-smallest above half a step, so a step never lands on the opposite limit.
+The rotator follows the interpolator phase. While the phase is at or beyond +3
+the code steps up, and while it is at or below -3 the code steps down, which
+moves the phase by 4 LSB (1/64 UI) toward zero. Steps are taken only on a valid
+symbol, with at least ``rot_rate`` valid symbols between two steps and none
+while the previous step is pending (below). Code +1 delays the lane clock by
+1/64 UI, and ``rot_step`` and ``rot_dir`` pulse for one cycle with the change.
+The frequency needs no path of its own, because the integrator ramps the phase
+and each step takes one ramp of 4 LSB back out. At 200 ppm that is one step in
+78 symbols, and the steps are allowed up to one in 33 symbols at the reset
+``rot_rate``. The limit of 3 is the smallest above half a step, so a step never
+lands on the opposite limit.
 
 The AFE applies the code to a later lane clock edge. The elastic buffer tags
 the first sample taken at the new code with ``in_rot_step`` and ``in_rot_dir``.
@@ -352,10 +353,29 @@ the tagged sample and is interpolated at the same instant as before the step.
 The rotator path is thus outside the 11-cycle loop. The only disturbance is the
 uneven sample spacing in the window for three samples, below 1/64 UI.
 
+The buffer keeps one tag, so a step is pending from its ``rot_step`` until its 4
+LSB have left the phase, and no other step is taken meanwhile. The phase goes on
+moving for at most fill + ``rot_latency`` + 14 valid symbols after the step (the
+pop before the tag is recorded, the tagged sample and the one after it, and 11
+samples in the loop pipeline). That is 61 with a full buffer, and 41 in data
+mode, where the fill plus ``rot_latency`` is at most 27 with 20 strobes of
+deskew. The rotator can thus follow one step in 62 symbols (about 250 ppm) in
+every state of the link, also with the frequency held and the buffer full in
+REQ_PAM2 and REQ_PAM16. A ``clear`` keeps the pending step, because its tag can
+still be in the buffer. A tag that a lane reset or a ``clear`` drops is given up
+64 valid symbols after its step.
+
 The rule moves the sampling phase of the AFE to the lock point over the first
-few hundred symbols, at up to 4 LSB per ``rot_rate`` symbols, and then keeps the
-interpolator within +/-3 of phase 0, where it is accurate. It also keeps the
-phase clear of the +/-0.5 UI wrap, which would slip one symbol.
+few hundred symbols, at up to 4 LSB per ``rot_rate`` symbols (fewer while
+steps wait for their tags). After that +/-3 is where the rotator steps, and
+the phase runs on while the step is pending, by the ramp of the lane's offset
+(0.051 LSB per symbol at 200 ppm, 2.1 LSB over 41 symbols) and by the
+proportional term. A reading of +3 is a phase of 3.0 or more and a reading of
+-3 one below -2.0, so with lanes within +/-200 ppm ``LANE_STATUS`` [15:8] reads
+-5 to +5 in data mode. The closed-loop model gives the same range over the 48
+cases of the next section with 20,000 data symbols each. This keeps the
+interpolator near phase 0, where it is accurate, and clear of the +/-0.5 UI
+wrap, which would slip one symbol.
 
 An earlier rule stepped on a separate accumulator of the integrator and walked
 the phase back only beyond +/-8. The phase then sat anywhere in that range,
@@ -738,3 +758,24 @@ each file and runs all files. It then flips one bit of one expected
 
 Every case matches in every cycle. The comparison does not cover scan, the
 clock gate's test enable, or the four-state behaviour after reset.
+
+``tests/lane/run.sh`` then runs two testbenches of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``tb_lane_reset`` ``short``, ``stopped``
+     - ``tte_lane`` behind a core reset synchronizer with the 4-in-5 strobe.
+       Resets of 6.1 ns at 16 points of the core cycle, of 1 to 12 edges, and
+       held while ``clk_core`` is stopped and released 1 to 6 cycles after it
+       starts. Every NCO load comes from a pop after the reset, and
+       ``loop_latency`` holds.
+   * - ``tb_rotator_hold`` ``hold``, ``lane_reset``
+     - Lane capture, read side and ``tte_lane`` with timing and adaptation off,
+       the integrator at +/-3355 or +/-7000 and the buffer kept at 28 to 32
+       entries. At most one step is pending in every cycle, every step leaves
+       the phase once with its own tagged sample, and after a lane reset that
+       drops a pending tag the rotator goes on stepping.

@@ -417,9 +417,9 @@ The timing loop runs from the buffer output through the interpolator, the FFE, t
      - 10
      - 11
 
-The slicer error has a stage of its own, so that the saturation of the error does not sit behind the decision in the one-cycle loop of the first DFE tap. This costs one of the two cycles of reserve, and one remains. Pipeline registers in the loop load every cycle and carry a valid bit, and only state registers advance on valid, so the latency stays at exactly 11 cycles under the 4-in-5 strobe and during deskew withholding. Assertions in ``tte_lane`` check the exact latency and the bound of 12.
+The slicer error has a stage of its own, so that the saturation of the error does not sit behind the decision in the one-cycle loop of the first DFE tap. This costs one of the two cycles of reserve, and one remains. Pipeline registers in the loop load every cycle and carry a valid bit, and only state registers advance on valid, so the latency stays at exactly 11 cycles under the 4-in-5 strobe and during deskew withholding. Assertions in ``tte_lane`` check the exact latency, from the 11th core cycle after a reset ends, and the bound of 12.
 
-The interpolator covers +/-0.5 UI and closes the whole proportional path. The rotator code on ``afe_rotN`` moves one step of 1/64 UI at a time, with at least ``ROTATOR.rot_rate`` valid symbols between two steps, and is driven from the interpolator phase. It steps whenever the phase reaches +3/256 UI or -3/256 UI, in the direction that brings the phase back towards zero. The integrator ramps the phase at the lane's frequency offset, so the frequency reaches the rotator through that ramp and needs no path of its own. The plan drove the rotator only from the integrator, which leaves the phase wherever acquisition put it. The 4-tap interpolator works on baud-rate samples of a signal with 50% excess bandwidth and is an accurate fractional delay only near phase 0, so a phase held away from zero costs PAM-16 training and the data-mode margin. Keeping the phase within +/-3/256 UI also keeps it clear of the +/-0.5 UI wrap, which would slip a symbol.
+The interpolator covers +/-0.5 UI and closes the whole proportional path. The rotator code on ``afe_rotN`` moves one step of 1/64 UI at a time, with at least ``ROTATOR.rot_rate`` valid symbols between two steps and none while the previous step is pending, and is driven from the interpolator phase. It steps where the phase reaches +3/256 UI or -3/256 UI, in the direction that brings the phase back towards zero. The integrator ramps the phase at the lane's frequency offset, so the frequency reaches the rotator through that ramp and needs no path of its own. The plan drove the rotator only from the integrator, which leaves the phase wherever acquisition put it. The 4-tap interpolator works on baud-rate samples of a signal with 50% excess bandwidth and is an accurate fractional delay only near phase 0, so a phase held away from zero costs PAM-16 training and the data-mode margin. The phase runs on past +/-3/256 UI while a step is pending (the chapter Lane datapath, Rotator hand-over, gives the range that ``LANE_STATUS`` shows in data mode) and stays far from the +/-0.5 UI wrap, which would slip a symbol.
 
 Each step is taken out of the interpolator phase when the first sample at the new code leaves the buffer, so the rotator path lies outside the loop. The stage contents, the first DFE tap and the rotator rule are specified in the chapter Lane datapath.
 
