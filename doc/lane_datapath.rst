@@ -363,7 +363,7 @@ deskew. The rotator can thus follow one step in 62 symbols (about 250 ppm) in
 every state of the link, also with the frequency held and the buffer full in
 REQ_PAM2 and REQ_PAM16. A ``clear`` keeps the pending step, because its tag can
 still be in the buffer. A tag that a lane reset or a ``clear`` drops is given up
-64 valid symbols after its step.
+64 valid symbols after its step, or after the ``clear``.
 
 The rule moves the sampling phase of the AFE to the lock point over the first
 few hundred symbols, at up to 4 LSB per ``rot_rate`` symbols (fewer while
