@@ -168,6 +168,7 @@ module tte #(
     logic         overflow_lane;
     logic [5:0]   rd_gray;
     logic         overflow_clear;
+    logic         read_ready;
     logic [5:0]   fill;
     logic         ebuf_valid;
     logic [7:0]   ebuf_sample;
@@ -185,6 +186,7 @@ module tte #(
       .rst_lane_n     (lane_reset_n[lane]),
       .test_mode      (test_mode),
       .rst_core_n     (rst_core_n),
+      .read_ready     (read_ready),
       .sample         (lane_sample[8*lane +: 8]),
       .rd_gray        (rd_gray),
       .overflow_clear (overflow_clear),
@@ -215,6 +217,7 @@ module tte #(
       .fill           (fill),
       .down           (ebuf_down[lane]),
       .overflow       (ebuf_overflow[lane]),
+      .read_ready     (read_ready),
       .out_valid      (ebuf_valid),
       .out_sample     (ebuf_sample),
       .out_rot_step   (ebuf_rot_step),

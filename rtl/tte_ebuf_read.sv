@@ -20,6 +20,7 @@ module tte_ebuf_read (
   output logic [5:0]   fill,
   output logic         down,
   output logic         overflow,
+  output logic         read_ready,
   output logic         out_valid,
   output logic [7:0]   out_sample,
   output logic         out_rot_step,
@@ -30,7 +31,7 @@ module tte_ebuf_read (
 
   localparam logic [5:0] RECENTER_FILL = 6'd2;
 
-  logic       read_rst_n;
+  logic       lane_reset_n;
   logic [5:0] wr_gray_sync;
   logic [5:0] wr_gray_last;
   logic [5:0] wr_binary;
@@ -56,26 +57,35 @@ module tte_ebuf_read (
   logic       tag_hit;
   logic       tag_dropped;
 
-  // lane reset as seen by the core, with the core reset folded in so that the
-  // read side has a single reset
+  // lane reset
+  // The reset synchronizer stretches a short lane reset to at least one clk cycle, and the stage behind it
+  // makes its assertion synchronous too. Everything else on this side sees the lane reset only as a
+  // synchronous clear from read_ready, so no core flop samples a change inside the cycle.
   tte_reset_sync u_lane_reset (
     .clk       (clk),
-    .rst_n_in  (rst_lane_n & rst_n),
+    .rst_n_in  (rst_lane_n),
     .test_mode (test_mode),
-    .rst_n_out (read_rst_n)
+    .rst_n_out (lane_reset_n)
+  );
+
+  tte_sync u_lane_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (lane_reset_n),
+    .q     (read_ready)
   );
 
   // lane to core
   tte_sync #(.WIDTH(6)) u_wr_sync (
     .clk   (clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_n),
     .d     (wr_gray),
     .q     (wr_gray_sync)
   );
 
   tte_sync u_overflow_sync (
     .clk   (clk),
-    .rst_n (read_rst_n),
+    .rst_n (rst_n),
     .d     (overflow_lane),
     .q     (overflow_sync)
   );
@@ -88,8 +98,10 @@ module tte_ebuf_read (
 
   // registered so that the Gray decode is not in series with the read pointer
   // update. fill, flush and recenter see the pointer one cycle later.
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+    end else if (!read_ready) begin
       wr_ptr <= '0;
     end else begin
       wr_ptr <= wr_binary;
@@ -113,8 +125,10 @@ module tte_ebuf_read (
     end
   end
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ptr <= '0;
+    end else if (!read_ready) begin
       rd_ptr <= '0;
     end else begin
       rd_ptr <= rd_ptr_next;
@@ -126,8 +140,11 @@ module tte_ebuf_read (
   // and the lane only ever sees a pointer that is exact or behind.
   assign published_next = (published != rd_ptr_next) ? published + 6'd1 : published;
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      published <= '0;
+      rd_gray <= '0;
+    end else if (!read_ready) begin
       published <= '0;
       rd_gray <= '0;
     end else begin
@@ -138,21 +155,27 @@ module tte_ebuf_read (
 
   // wr_binary is what wr_ptr holds in the next cycle, which makes has_data
   // equal to fill != 0 while the lane is up
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_ready <= 1'b0;
+    end else if (!read_ready) begin
       data_ready <= 1'b0;
     end else begin
       data_ready <= (wr_binary != rd_ptr_next);
     end
   end
 
-  assign has_data = data_ready & lane_up;
+  assign has_data = data_ready & lane_up & read_ready;
 
   // lane activity
   assign moved = (wr_gray_sync != wr_gray_last);
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_gray_last <= '0;
+      idle_count <= '0;
+      lane_up <= 1'b0;
+    end else if (!read_ready) begin
       wr_gray_last <= '0;
       idle_count <= '0;
       lane_up <= 1'b0;
@@ -167,12 +190,15 @@ module tte_ebuf_read (
     end
   end
 
-  assign down = ~lane_up;
+  assign down = ~(lane_up & read_ready);
 
   // overflow clear is held for at least eight cycles, longer than the round trip
   // through both synchronisers, so a stale flag is never taken as cleared
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_clear <= 1'b0;
+      clear_count <= '0;
+    end else if (!read_ready) begin
       overflow_clear <= 1'b0;
       clear_count <= '0;
     end else if (flush) begin
@@ -187,16 +213,18 @@ module tte_ebuf_read (
     end
   end
 
-  assign overflow = overflow_sync & ~overflow_clear;
+  assign overflow = overflow_sync & ~overflow_clear & read_ready;
 
   // rotator step tag
   // recorded one cycle after rot_step, when wr_ptr holds the pointer that
   // stage 1 sampled 8 ns before the code change. rot_latency is exact only for
   // a pointer sampled at that instant.
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_seen <= 1'b0;
       step_dir <= 1'b0;
+    end else if (!read_ready) begin
+      step_seen <= 1'b0;
     end else begin
       step_seen <= rot_step;
       step_dir <= rot_dir;
@@ -206,11 +234,13 @@ module tte_ebuf_read (
   assign tag_hit = tag_valid & (tag_entry == rd_ptr);
   assign tag_dropped = tag_valid & jump & ((tag_entry - rd_ptr) < (jump_target - rd_ptr));
 
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag_valid <= 1'b0;
       tag_entry <= '0;
       tag_dir <= 1'b0;
+    end else if (!read_ready) begin
+      tag_valid <= 1'b0;
     end else if (step_seen) begin
       tag_valid <= 1'b1;
       tag_entry <= wr_ptr + {2'b00, rot_latency};
@@ -223,13 +253,17 @@ module tte_ebuf_read (
   end
 
   // output register
-  always_ff @(posedge clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
       out_sample <= '0;
       out_rot_step <= 1'b0;
       out_rot_dir <= 1'b0;
       out_mode <= '0;
+      out_mark <= 1'b0;
+    end else if (!read_ready) begin
+      out_valid <= 1'b0;
+      out_rot_step <= 1'b0;
       out_mark <= 1'b0;
     end else begin
       out_valid <= pop;
@@ -243,7 +277,7 @@ module tte_ebuf_read (
     end
   end
 
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!read_rst_n) !rd_en || has_data);
-  one_step_pending: assert property (@(posedge clk) disable iff (!read_rst_n) !step_seen || !tag_valid || (pop && tag_hit));
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) !rd_en || has_data);
+  one_step_pending: assert property (@(posedge clk) disable iff (!rst_n) !step_seen || !tag_valid || (pop && tag_hit));
 
 endmodule

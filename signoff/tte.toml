@@ -104,6 +104,12 @@ from = ["u_core_reset.sync_stage2"]
 modes = ["func"]
 reason = "the synchronised core reset is released again through the register domain's own synchroniser before the bridge uses it"
 
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_ebuf.u_lane_sync.q"]
+modes = ["func"]
+reason = "the lane reset as the core's read side sees it holds the lane's write side in reset too, so that the writer leaves reset only after the read side has been cleared; released through the lane's own synchroniser"
+
 # sustained east-port throughput of the workload run: four lanes at 100 MSym/s with the lane clocks at 10.0 ns;
 # the window of at least 20,000 core cycles starts and ends between strobes, which leaves at most a few symbols
 # of 64,000 uncounted, so the bound sits 0.25% under 400

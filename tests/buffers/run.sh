@@ -64,6 +64,8 @@ if [ -x "$build/tb_ebuf/tb_ebuf" ]; then
   run_case tb_ebuf +test=traffic +ppm=-200 +pop=90 +seed=4
   run_case tb_ebuf +test=lane_reset +ppm=150 +seed=5
   run_case tb_ebuf +test=core_reset +ppm=-150 +seed=6
+  run_case tb_ebuf +test=reset_edges +ppm=120 +seed=12
+  run_case tb_ebuf +test=reset_edges +ppm=-200 +pop=90 +seed=13
   run_case tb_ebuf +test=flush +ppm=200 +seed=7
   run_case tb_ebuf +test=recenter +ppm=-200 +pop=95 +seed=8
   run_case tb_ebuf +test=rotator +ppm=200 +seed=9

@@ -29,6 +29,7 @@ module tb_deskew;
   logic [3:0]   out_valid;
   logic [7:0]   out_sample [4];
   logic [3:0]   rd_en;
+  logic [3:0]   read_ready;
   logic         enable;
   logic         apply;
   logic [19:0]  withhold;
@@ -54,6 +55,7 @@ module tb_deskew;
       .rst_lane_n     (rst_lane_n[lane]),
       .test_mode      (1'b0),
       .rst_core_n     (rst_core_n),
+      .read_ready     (read_ready[lane]),
       .sample         (sample[lane]),
       .rd_gray        (rd_gray[lane]),
       .overflow_clear (overflow_clear[lane]),
@@ -84,6 +86,7 @@ module tb_deskew;
       .fill           (fill[lane]),
       .down           (down[lane]),
       .overflow       (overflow[lane]),
+      .read_ready     (read_ready[lane]),
       .out_valid      (out_valid[lane]),
       .out_sample     (out_sample[lane]),
       .out_rot_step   (),

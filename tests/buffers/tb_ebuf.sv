@@ -38,6 +38,7 @@ module tb_ebuf;
   logic [5:0]   fill;
   logic         down;
   logic         overflow;
+  logic         read_ready;
   logic         out_valid;
   logic [7:0]   out_sample;
   logic         out_rot_step;
@@ -57,6 +58,7 @@ module tb_ebuf;
     .rst_lane_n     (rst_lane_n),
     .test_mode      (1'b0),
     .rst_core_n     (rst_core_n),
+    .read_ready     (read_ready),
     .sample         (sample),
     .rd_gray        (rd_gray),
     .overflow_clear (overflow_clear),
@@ -87,6 +89,7 @@ module tb_ebuf;
     .fill           (fill),
     .down           (down),
     .overflow       (overflow),
+    .read_ready     (read_ready),
     .out_valid      (out_valid),
     .out_sample     (out_sample),
     .out_rot_step   (out_rot_step),
@@ -174,7 +177,7 @@ module tb_ebuf;
   end
 
   always @(rd_gray) begin
-    if (u_ebuf.read_rst_n && popcount6(rd_gray ^ rd_gray_seen) != 1) begin
+    if (read_ready && popcount6(rd_gray ^ rd_gray_seen) != 1) begin
       fail($sformatf("rd_gray %b -> %b", rd_gray_seen, rd_gray));
     end
     rd_gray_seen = rd_gray;
@@ -199,7 +202,7 @@ module tb_ebuf;
   endfunction
 
   always @(u_ebuf.wr_gray_sync) begin
-    if (u_ebuf.read_rst_n && !copy_moves_forward(wr_sync_seen, u_ebuf.wr_gray_sync, wr_gray)) begin
+    if (read_ready && !copy_moves_forward(wr_sync_seen, u_ebuf.wr_gray_sync, wr_gray)) begin
       fail($sformatf("synchronised wr_gray %b -> %b", wr_sync_seen, u_ebuf.wr_gray_sync));
     end
     wr_sync_seen = u_ebuf.wr_gray_sync;
@@ -295,7 +298,7 @@ module tb_ebuf;
     if (has_data != (fill != 6'd0 && !down)) begin
       fail($sformatf("has_data %b with fill %0d and down %b", has_data, fill, down));
     end
-    if (!u_ebuf.read_rst_n && (out_valid || has_data || fill != 0 || rd_gray != 0 || !down)) begin
+    if (read_cleared && (out_valid || has_data || fill != 0 || rd_gray != 0 || !down)) begin
       fail("read side not held while the lane is in reset");
     end
     if (!allow_overflow && (overflow || overflow_lane)) begin
@@ -303,6 +306,26 @@ module tb_ebuf;
     end
     if (fill > 6'd32) begin
       fail($sformatf("fill %0d", fill));
+    end
+  end
+
+  // the read side is cleared at every core edge at which read_ready is low
+  logic read_cleared;
+
+  always @(posedge clk_core) begin
+    read_cleared <= !read_ready;
+  end
+
+  // outputs toward the core change only at a core edge, also when the lane reset falls inside the cycle
+  realtime core_edge_time;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(down, has_data, overflow, out_valid, out_rot_step, out_mark) begin
+    if (core_rst_n === 1'b1 && $realtime != core_edge_time) begin
+      fail($sformatf("read-side output changed %0.3f ns after a core edge", $realtime - core_edge_time));
     end
   end
 
@@ -364,7 +387,7 @@ module tb_ebuf;
   endtask
 
   task automatic wait_settled();
-    wait (u_ebuf.read_rst_n);
+    wait (read_ready);
     core_cycles(20);
   endtask
 
@@ -396,13 +419,68 @@ module tb_ebuf;
       #(1.1 * round);
       reanchor(lane_count, lane_count + 8);
       rst_lane_n = 1'b1;
-      wait (u_ebuf.read_rst_n);
+      wait (read_ready);
       @(negedge clk_core);
       flush = 1'b1;
       @(negedge clk_core);
       flush = 1'b0;
     end
     core_cycles(500);
+  endtask
+
+  // lane resets at 24 offsets in the core cycle, every other one shorter than a core cycle
+  task automatic run_reset_edges();
+    for (int round = 0; round < 24; round++) begin
+      automatic logic short_pulse = (round % 2 == 1);
+      automatic longint released_at;
+      core_cycles(200 + $urandom % 100);
+      #(0.3 + 0.3 * round);
+      rst_lane_n = 1'b0;
+      if (short_pulse) begin
+        fork
+          begin
+            #(0.5 + 0.4 * (round % 4));
+            released_at = lane_count;
+            rst_lane_n = 1'b1;
+          end
+        join_none
+      end
+
+      @(posedge clk_core);
+      #0.1;
+      if (down) begin
+        fail($sformatf("lane down before the second core edge after its reset, round %0d", round));
+      end
+      @(posedge clk_core);
+      #0.1;
+      if (!down || has_data || read_ready) begin
+        fail("lane not down at the second core edge after its reset");
+      end
+      if (u_capture.write_rst_n || wr_gray != 6'd0) begin
+        fail("write side not held while the read side is cleared");
+      end
+
+      // words popped before the clear are older samples, still in order
+      @(negedge clk_core);
+      #0.5;
+      if (short_pulse) begin
+        reanchor(released_at, released_at + 12);
+      end else begin
+        core_cycles(10 + $urandom % 40);
+        #(0.7 * round);
+        reanchor(lane_count, lane_count + 8);
+        rst_lane_n = 1'b1;
+      end
+      wait (read_ready);
+      core_cycles(2);
+      if (down) begin
+        fail("lane still down after its reset ended");
+      end
+    end
+    core_cycles(500);
+    if (!anchored || delivered < 1000) begin
+      fail($sformatf("only %0d samples delivered", delivered));
+    end
   endtask
 
   task automatic run_core_reset();
@@ -417,7 +495,7 @@ module tb_ebuf;
       #(40.0 + 3.3 * round);
       reanchor(lane_count, lane_count + 6);
       rst_core_n = 1'b1;
-      wait (u_ebuf.read_rst_n);
+      wait (read_ready);
       @(negedge clk_core);
       recenter = 1'b1;
       @(negedge clk_core);
@@ -575,6 +653,7 @@ module tb_ebuf;
       "traffic":    run_traffic();
       "lane_reset": run_lane_reset();
       "core_reset": run_core_reset();
+      "reset_edges": run_reset_edges();
       "flush":      run_flush();
       "recenter":   run_recenter();
       "rotator":    run_rotator();
