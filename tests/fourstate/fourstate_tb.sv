@@ -295,6 +295,20 @@ module fourstate_tb;
     end
   endfunction
 
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF)
+  function [11:0] response_check(input [19:0] payload);
+    integer b;
+    reg     feedback;
+    begin
+      response_check = 12'hfff;
+      for (b = 19; b >= 0; b = b - 1) begin
+        feedback = response_check[11] ^ payload[b];
+        response_check = {response_check[10:0], 1'b0};
+        if (feedback) response_check = response_check ^ 12'h391;
+      end
+    end
+  endfunction
+
   task far_end_word(input [31:0] word);
     integer length;
     integer w;
@@ -334,7 +348,8 @@ module fourstate_tb;
             default: ;
           endcase
         end
-        response[response_tail % 16] = {good ? 4'd8 : 4'd9, message[0][27:24], message[0][23:16], message[0][31:28], 12'd0};
+        response[response_tail % 16][31:12] = {good ? 4'd8 : 4'd9, message[0][27:24], message[0][23:16], message[0][31:28]};
+        response[response_tail % 16][11:0] = response_check(response[response_tail % 16][31:12]);
         response_due[response_tail % 16] = core_cycle + ACK_DELAY;
         response_tail = response_tail + 1;
         received = 0;

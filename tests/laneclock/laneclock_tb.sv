@@ -393,11 +393,24 @@ module laneclock_tb;
     return crc;
   endfunction
 
+  // response check field, crc-12 over [31:12] (polynomial 0x391, initial value 0xFFF)
+  function automatic logic [11:0] response_check(logic [19:0] payload);
+    logic [11:0] value;
+    logic feedback;
+    value = 12'hFFF;
+    for (int i = 19; i >= 0; i--) begin
+      feedback = value[11] ^ payload[i];
+      value = {value[10:0], 1'b0} ^ (feedback ? 12'h391 : 12'h000);
+    end
+    return value;
+  endfunction
+
   function automatic void far_end_word(logic [31:0] word);
     logic [31:0] header;
     logic [31:0] body [$];
     bit          good;
     bit          duplicate;
+    logic [19:0] payload;
     received.push_back(word);
     header = received[0];
     if (received.size() < int'(header[15:8]) + 2) begin
@@ -428,7 +441,8 @@ module laneclock_tb;
     if (!good) begin
       bad_messages++;
     end
-    responses.push_back({good ? 4'd8 : 4'd9, header[27:24], header[23:16], header[31:28], 12'd0});
+    payload = {good ? 4'd8 : 4'd9, header[27:24], header[23:16], header[31:28]};
+    responses.push_back({payload, response_check(payload)});
     response_due.push_back(core_cycle + ACK_DELAY);
     received.delete();
   endfunction
