@@ -46,9 +46,9 @@ can see it.
    * - ``has_data``
      - register; high exactly when ``fill`` is non-zero and the lane is up
    * - ``down``
-     - register; set while the lane reset is seen, or after the synchronised
-       write pointer has not moved for 32 core cycles (asserted 33 cycles after
-       the last move)
+     - register; set from the second core edge after a lane reset is asserted
+       until the read side is released, or after the synchronised write pointer
+       has not moved for 32 core cycles (asserted 33 cycles after the last move)
    * - ``overflow``
      - the lane's sticky flag after two core stages, masked while
        ``overflow_clear`` is high
@@ -141,7 +141,9 @@ Resets
 ------
 
 Every reset is asserted asynchronously and released through a two-flop
-``tte_reset_sync`` of the domain that uses it. In ``test_mode`` each of them
+``tte_reset_sync`` of the domain that uses it. The lane reset is the exception
+at the read side, which runs on ``clk_core`` and sees it through a
+synchroniser, assertion included. In ``test_mode`` each reset synchroniser
 passes its raw input.
 
 .. list-table:: Reset behaviour at the buffers
@@ -151,27 +153,56 @@ passes its raw input.
      - lane side
      - core side
    * - core (``rst_core_n``)
-     - ``u_core_ready`` (lane clock, input ``rst_core_n & rst_lane_n``) holds
-       the write pointer, ``wr_gray``, the storage, the read-pointer synchroniser
-       and ``overflow`` at zero until the core reset has been released on the
-       lane clock
-     - all state cleared, ``down`` high, ``has_data`` and ``out_valid`` low
+     - ``u_core_ready`` (lane clock, input ``rst_core_n & rst_lane_n &
+       read_ready``) holds the write pointer, ``wr_gray``, ``sample_valid``, the
+       read-pointer synchroniser and ``overflow`` at zero until ``read_ready`` is
+       high and that has been seen on the lane clock
+     - all state cleared, ``read_ready`` low, ``down`` high, ``has_data`` and
+       ``out_valid`` low
    * - lane N (``rst_laneN_n``)
      - ``u_lane_reset`` clears the input register, and ``u_core_ready`` holds
        the write side as above
-     - ``u_lane_reset`` (core clock, input ``rst_lane_n & rst_n``) holds the read
-       pointer, ``rd_gray``, the write-pointer synchroniser, ``has_data`` and
-       ``out_valid`` at zero and ``down`` high
+     - ``read_ready`` falls at the second core edge after the assertion and rises
+       at the fourth core edge after the release. While it is low, ``down`` is
+       high, ``has_data`` and ``overflow`` are low, and from the next edge the
+       pointers, ``rd_gray``, ``out_valid`` and the tag are held at zero
    * - register (``rst_reg_n``)
      - no effect
      - no effect
 
-Both sides see a reset asynchronously, so the write pointer and the read side are
-cleared together and no half-changed Gray value is sampled. On release each side
-starts from zero. The write side begins with the first sample captured after its
-release, so no word from before the reset can be popped. The testbench checks
-that the first sample after a lane or core reset was taken after the reset was
-released.
+At the read side, ``u_lane_reset`` only stretches a lane reset to at least one
+core cycle. Its output passes the two-stage ``u_lane_sync``, which is reset by
+the core reset, and the result is ``read_ready``. Every read-side flop is reset
+by the core reset alone and cleared synchronously while ``read_ready`` is low,
+and ``down``, ``has_data`` and ``overflow`` are also gated by it. The sequencer,
+the deskew, the other lanes and the lane datapath therefore see a lane reset
+only at a core edge, two core cycles after it is asserted, or three when the
+first stage resolves late. The reset lane's ``out_valid`` falls in the cycle in
+which the common strobe stops, so it loses no symbol that the other lanes
+deliver.
+
+The write side is reset at once and its Gray pointer drops to zero in one step.
+The write-pointer and overflow synchronisers are not reset by the lane reset,
+so a half-changed pointer can only enter through their first stage and reaches
+``wr_ptr`` and the ``has_data`` register two edges later. ``read_ready`` is low
+by then, because the pointer changes only after the reset has reached
+``u_lane_reset`` (bounded at 6.0 ns from the port), so ``u_lane_sync`` samples
+the reset no later than one core edge after ``u_wr_sync`` samples the changed
+pointer. ``has_data`` and ``down`` are then gated, and the clear removes the
+value at the next edge. For up to two cycles after the assertion the core can
+still pop entries below its synchronised pointer. The storage words have no
+reset, so these entries keep the samples that were written before the reset.
+
+``u_core_ready`` also waits for ``read_ready``. A lane reset that ends before
+the read side has seen it is thereby repeated on the write side once
+``read_ready`` falls, and the writer leaves reset only after ``rd_gray`` has been
+cleared. The repeat reaches ``u_wr_sync`` within a core cycle of the fall of
+``read_ready``, which stays low for at least two core cycles, so the read side
+is still cleared when the pointer drops to zero. On release each
+side starts from zero. The write side begins with the first sample captured
+after its release, so no word from before the reset can be popped. The
+testbench checks that the first sample after a lane or core reset was taken
+after the reset was released.
 
 Rotator step tag
 ----------------
@@ -255,8 +286,8 @@ no cancel.
 
 After a cancel the window holds the symbols of the cut capture from address 0 up
 to the last one taken, and its words above that address are left from earlier
-captures. A lane that is reset can lose a symbol that the other lanes deliver,
-so the cut can fall at a different address in each window.
+captures. Every window takes the symbols of the common strobe, so the cut falls
+at the same address in all four.
 
 Port B serves the correlator first. A correlator read (``corr_rd``) always
 issues, and ``corr_data_valid`` follows exactly two cycles later with
@@ -313,6 +344,13 @@ their own index, so the checks compare every popped sample with the next index.
      - read side held while the lane is in reset, write side held during the
        core reset, first sample after release taken after the release
      - pass
+   * - ``tb_ebuf`` reset edges, two runs of 24 lane resets at 0.3 to 7.2 ns into
+       the core cycle, every other one shorter than a core cycle
+     - ``down`` high from exactly the second core edge after the assertion, write
+       side held while the read side is cleared, samples in order before the
+       clear and from after the release. In every run, each output toward the
+       core changes only at a core edge
+     - pass
    * - ``tb_ebuf`` flush and recenter
      - dropped counts, fill after, overflow on a full buffer, overflow cleared
        by a flush
@@ -342,8 +380,8 @@ their own index, so the checks compare every popped sample with the next index.
 Each run was seen to fail on a copy of the RTL with one fault put in, for
 example a writer that ignores full, a binary ``wr_gray``, a ``rd_gray`` taken
 straight from the read pointer, a lane reset not seen by the read side, a
-``rot_latency`` one too high, a rotator step recorded in the ``rot_step``
-cycle, ``has_data`` compared with the current read pointer, a host read not
+read side cleared by the lane reset asynchronously, a ``rot_latency`` one too
+high, a rotator step recorded in the ``rot_step`` cycle, ``has_data`` compared with the current read pointer, a host read not
 held back by a capture, or a memory read register that does not load. The
 cancel case of release 1.2 fails on the window of release 1.1 with the input
 added and left unused, where ``capture_busy`` stays high after a cancel. The testbenches use a behavioural

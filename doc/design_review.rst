@@ -38,8 +38,8 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
    * - R5
      - A lane reset took the Gray write pointer to zero in one step, which the core could sample half-changed, and the core then read up to 24 stale words. A lane clock stopped in data mode stopped the strobe, and lanes holding skew overflowed within 120 ns.
      - high
-     - The core synchronizes the lane reset and holds that lane's read side at zero. A writer stops at full and sets a sticky overflow flag. A lane that is down or any overflow drops ``dec_valid``, flushes the buffers and returns the link to training. While it waits for a stopped lane, the sequencer flushes the running lanes whenever they overflow, so the link cannot stall in REQ_PAM2.
-     - ``test=lane_resets,lane_stop,capture_lane_reset,correlate_restart`` (each lane reset alone in data mode, lane 2's clock stopped for 1 us, and lane 1 reset in the middle of the first and of the verify capture, each checking that no late word reaches the east port and that the link returns to data mode aligned), ``tests/buffers/run.sh`` (resets in mid-traffic, stopped lane clock), the ``overflow`` case of the two deskew runs with 16 and 18 symbols of withholding (the unwithheld lane's clock stopped short of the down time, so only the most-withheld buffer overflows), and the stopped-lane case of ``sequencer_tb``
+     - The core sees a lane reset only through a two-stage synchronizer on ``clk_core``, assertion included, whose output clears that lane's read side synchronously and holds it at zero. The sequencer, the deskew, the other lanes and the lane datapath see the lane down two core cycles after the assertion and only at a core edge, and the write side leaves reset only after the read side has been cleared. A writer stops at full and sets a sticky overflow flag. A lane that is down or any overflow drops ``dec_valid``, flushes the buffers and returns the link to training. While it waits for a stopped lane, the sequencer flushes the running lanes whenever they overflow, so the link cannot stall in REQ_PAM2.
+     - ``test=lane_resets,lane_stop,capture_lane_reset,correlate_restart`` (each lane reset alone in data mode, lane 2's clock stopped for 1 us, and lane 1 reset in the middle of the first and of the verify capture, each checking that no late word reaches the east port and that the link returns to data mode aligned), ``tests/buffers/run.sh`` (resets in mid-traffic, lane resets at 24 offsets in the core cycle with ``down`` checked at the second core edge and every read-side output changing only at core edges, stopped lane clock), the ``overflow`` case of the two deskew runs with 16 and 18 symbols of withholding (the unwithheld lane's clock stopped short of the down time, so only the most-withheld buffer overflows), and the stopped-lane case of ``sequencer_tb``
    * - R6
      - A core reset during a read gave ``reg_ack`` with cleared data while the core was in reset. A register reset after the core had written a register dropped a request whose write had already taken effect.
      - medium
