@@ -85,7 +85,7 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_clocks {clk_lane0 clk_lane1 c
 # the lane clocks are asynchronous to the core clock, so a hold relation between them is meaningless
 set_false_path -hold -from [get_clocks {clk_lane0 clk_lane1 clk_lane2 clk_lane3}] -to [get_clocks clk_core]
 
-# core to lane: Gray read pointers and the overflow clear level, each into a two-stage synchronizer
+# core to lane: Gray read pointers and the overflow clear level, each into a two-stage synchronizer, and read_ready into the write side's reset synchronizer
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_lane0 clk_lane1 clk_lane2 clk_lane3}]
 # the core clock is asynchronous to the lane clocks, so a hold relation between them is meaningless
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_lane0 clk_lane1 clk_lane2 clk_lane3}]
