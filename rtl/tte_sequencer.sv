@@ -135,8 +135,10 @@ module tte_sequencer (
   logic        message_idle;
   logic        snapshot_idle;
   logic        fallback_attempt;
+  logic        fallback_failed;
   logic        fallback_ready;
   logic        good_snapshot;
+  logic        good_store;
   logic        recapture;
   logic [1:0]  lane_count;
   logic [3:0]  capture_seen;
@@ -169,7 +171,7 @@ module tte_sequencer (
   assign popped = &pop;
   assign message_idle = !message_busy & !message_done;
   assign snapshot_idle = !snapshot_busy & !snapshot_done;
-  assign fallback_ready = (fail_limit != 4'd0) & (failures >= {4'd0, fail_limit}) & good_snapshot;
+  assign fallback_ready = (fail_limit != 4'd0) & (failures >= {4'd0, fail_limit}) & good_snapshot & !fallback_failed;
   assign monitoring = (current != IDLE) & !((current == REQ_PAM2) & ((step == STEP_LANES_UP) | (step == STEP_FLUSHED)));
 
   // lane controls, adaptation held during a snapshot store
@@ -221,9 +223,10 @@ module tte_sequencer (
   end
 
   // first data symbol at the lane outputs opens the east port
-  // It closes with leave, in the cycle of the state change, to keep dec_valid inside DATA.
+  // It closes with leave, in the cycle of the state change. The state term keeps it closed outside DATA
+  // even if a lane reset reaches current and output_on in different cycles.
   assign first_data = output_waiting & (&lane_valid) & (&lane_mark);
-  assign output_enable = (output_on | first_data) & !lane_error & !leave;
+  assign output_enable = (output_on | first_data) & (current == DATA) & !lane_error & !leave;
 
   // pop counting for the timed phases
   always_comb begin
@@ -360,7 +363,9 @@ module tte_sequencer (
       failures <= '0;
       fallback_used <= 1'b0;
       fallback_attempt <= 1'b0;
+      fallback_failed <= 1'b0;
       good_snapshot <= 1'b0;
+      good_store <= 1'b0;
       recapture <= 1'b0;
       lane_count <= '0;
       capture_seen <= '0;
@@ -399,9 +404,20 @@ module tte_sequencer (
         capture_mark <= 1'b0;
       end
       capture_seen <= capture_seen | capture_done;
-      if (first_data) begin
+      if (current != DATA) begin
+        output_waiting <= 1'b0;
+        output_on <= 1'b0;
+      end else if (first_data) begin
         output_waiting <= 1'b0;
         output_on <= 1'b1;
+      end
+
+      // slot 3 is good once its store ends, also after a return, unless a lane clear cut into it
+      if (snapshot_done) begin
+        good_snapshot <= good_snapshot | good_store;
+        good_store <= 1'b0;
+      end else if (lane_clear) begin
+        good_store <= 1'b0;
       end
 
       if (leave) begin
@@ -414,7 +430,8 @@ module tte_sequencer (
         end
         period <= frame_period;
         // Lanes are cleared on the way to IDLE, so that a held frequency does not keep stepping the rotator.
-        lane_clear <= !enable & (current != IDLE);
+        // A restore that the return interrupted still writes the lanes, so they are cleared again at its done.
+        lane_clear <= !enable & ((current != IDLE) | snapshot_done);
         buffer_flush <= current != IDLE;
         deskew_clear <= current != IDLE;
         withhold <= '0;
@@ -424,6 +441,9 @@ module tte_sequencer (
         output_on <= 1'b0;
         if (failure & (failures != 8'hff)) begin
           failures <= failures + 8'd1;
+        end
+        if (failure) begin
+          fallback_failed <= fallback_attempt;
         end
       end else begin
         case (current)
@@ -452,7 +472,7 @@ module tte_sequencer (
                 if (fallback_attempt & snapshot_idle) begin
                   snapshot_restore <= 1'b1;
                   step <= STEP_WAIT;
-                end else if (!fallback_attempt & message_idle) begin
+                end else if (!fallback_attempt & message_idle & snapshot_idle) begin
                   message_send <= 1'b1;
                   step <= STEP_WAIT;
                 end
@@ -664,6 +684,7 @@ module tte_sequencer (
               watching <= 1'b0;
               output_waiting <= 1'b1;
               failures <= '0;
+              fallback_failed <= 1'b0;
             end
           end
 
@@ -672,12 +693,12 @@ module tte_sequencer (
               STEP_STORE: begin
                 if (snapshot_idle) begin
                   snapshot_store <= 1'b1;
+                  good_store <= 1'b1;
                   step <= STEP_STORED;
                 end
               end
               STEP_STORED: begin
                 if (snapshot_done) begin
-                  good_snapshot <= 1'b1;
                   step <= STEP_RUN;
                 end
               end

@@ -175,6 +175,7 @@ module sequencer_tb;
   end
 
   // pops and outputs in data mode
+  int  outside_outputs = 0;
   int  first_data_pop = NEVER;
   int  first_output = NEVER;
   int  outputs = 0;
@@ -217,6 +218,12 @@ module sequencer_tb;
     if (rst_n && output_enable && ((|lane_down) || (|lane_overflow))) begin
       fail("output enabled with a lane error");
     end
+    if (rst_n && output_enable && state != 4'd13) begin
+      if (outside_outputs == 0) begin
+        fail($sformatf("output enabled in state %0d", state));
+      end
+      outside_outputs++;
+    end
   end
 
   // tap transfer: done after a fixed time, ok unless the message number is in the fail list
@@ -235,6 +242,12 @@ module sequencer_tb;
       end
       message_count++;
       message_timer = 30;
+      if (message_type == 4'd1 && state == 4'd1 && (fallback_used || message_argument != 8'd0)) begin
+        fail($sformatf("REQ_PAM2 sends argument %0d with the fallback bit at %0d", message_argument, fallback_used));
+      end
+      if (message_type == 4'd1 && (snapshot_busy || snapshot_done)) begin
+        fail("TRAIN_REQ sent while a snapshot operation runs");
+      end
       pending_type = message_type;
       message_result = 1'b1;
       foreach (fail_messages[k]) begin
@@ -422,6 +435,24 @@ module sequencer_tb;
       end
     end
   end
+
+  function automatic bit good_snapshot_now();
+    return u_dut.good_snapshot;
+  endfunction
+
+  // core reset of the sequencer alone, with the link disabled and the stub units idle
+  task automatic reset_sequencer();
+    enable = 1'b0;
+    wait_state(0, 100, "reset");
+    while (snapshot_busy || message_busy) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+  endtask
 
   task automatic clear_logs();
     trace = "";
@@ -675,6 +706,117 @@ module sequencer_tb;
     wait_state(13, 80000, "enable again");
     check_data("enable again");
     expect_text(trace, " 1 3 4 5 6 7 8 6 9 10 11 12 13", "states", "enable again");
+
+    // a failed fallback attempt is followed by a normal one, and a failed normal attempt by a fallback again
+    clear_logs();
+    fail_messages = '{message_count + 1, message_count + 2, message_count + 3, message_count + 4};
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    wait_state(13, 80000, "failed fallback");
+    check_data("failed fallback");
+    expect_text(trace, " 1 3 1 3 4 5 6 7 8 6 9 10 11 12 13", "states", "failed fallback");
+    expect_text(message_log, " 1.0.0 1.0.0 1.0.1 1.0.0 1.0.1 2.0.0 2.1.0 2.2.0 2.3.0 3.0.0", "messages",
+                "failed fallback");
+    expect_text(snapshot_log, " r3 r3 s1 s2 s3", "snapshots", "failed fallback");
+
+    // a fallback attempt that fails again and again still leaves every second attempt normal
+    clear_logs();
+    fail_messages.delete();
+    for (int k = 1; k <= 9; k++) begin
+      fail_messages.push_back(message_count + k);
+    end
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    wait_state(13, 80000, "fallback failing");
+    check_data("fallback failing");
+    expect_text(message_log, " 1.0.0 1.0.0 1.0.1 1.0.0 1.0.1 1.0.0 1.0.1 1.0.0 1.0.1 1.0.0 1.0.1 2.0.0 2.1.0 2.2.0 2.3.0 3.0.0",
+                "messages", "fallback failing");
+
+    // a return during the slot 3 store of DATA entry: the store ends and makes slot 3 good
+    for (int cut = 0; cut < 4; cut++) begin
+      int after [4] = '{1, 16, 33, 5};
+      string name;
+      name = (cut < 3) ? $sformatf("restart %0d cycles into the slot 3 store", after[cut])
+                       : "lane down 5 cycles after the first output";
+      reset_sequencer();
+      start_link(41, '{2, 5, 1, 3});
+      wait_state(13, 40000, name);
+      if (cut < 3) begin
+        while (!snapshot_store) begin
+          @(negedge clk);
+        end
+        repeat (after[cut]) @(negedge clk);
+      end else begin
+        while (first_output == NEVER) begin
+          @(negedge clk);
+        end
+        repeat (after[cut]) @(negedge clk);
+      end
+      if (!snapshot_busy || good_snapshot_now()) begin
+        fail($sformatf("%s: the store is not running (busy %0d)", name, snapshot_busy));
+      end
+      fail_messages = '{message_count + 1, message_count + 2};
+      if (cut < 3) begin
+        restart = 1'b1;
+        @(negedge clk);
+        restart = 1'b0;
+      end else begin
+        lane_down[2] = 1'b1;
+        repeat (20) @(negedge clk);
+        lane_down[2] = 1'b0;
+      end
+      clear_logs();
+      wait_state(13, 80000, name);
+      check_data(name);
+      expect_text(trace, " 3 4 5 6 7 8 6 9 10 11 12 13", "states", name);
+      expect_text(message_log, " 1.0.0 1.0.0 1.0.1 2.0.0 2.1.0 2.2.0 2.3.0 3.0.0", "messages", name);
+      expect_text(snapshot_log, " r3 s1 s2 s3", "snapshots", name);
+    end
+
+    // enable cleared during a fallback restore: the lanes are cleared again once the restore is done
+    clear_logs();
+    fail_messages = '{message_count + 1, message_count + 2};
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    while (!snapshot_restore) begin
+      @(negedge clk);
+    end
+    repeat (10) @(negedge clk);
+    enable = 1'b0;
+    while (!snapshot_done) begin
+      @(negedge clk);
+    end
+    idle_clears = 0;
+    repeat (3) @(negedge clk);
+    if (state != 4'd0 || idle_clears != 1) begin
+      fail($sformatf("restore cut by IDLE: state %0d, %0d lane clears after its done", state, idle_clears));
+    end
+    enable = 1'b1;
+    wait_state(13, 80000, "after the cut restore");
+    check_data("after the cut restore");
+
+    // A lane reset that reaches current and step one edge before output_on: the return is taken, the
+    // east port flop keeps 1, and no later leave clears it. The port must stay closed through the retraining.
+    clear_logs();
+    outside_outputs = 0;
+    repeat (50) @(negedge clk);
+    lane_down[0] = 1'b1;
+    force u_dut.output_on = 1'b1;
+    @(negedge clk);
+    if (state != 4'd1 || u_dut.output_on !== 1'b1) begin
+      fail($sformatf("split lane reset: state %0d, output_on %0d", state, u_dut.output_on));
+    end
+    release u_dut.output_on;
+    repeat (100) @(negedge clk);
+    lane_down[0] = 1'b0;
+    wait_state(13, 80000, "split lane reset");
+    check_data("split lane reset");
+    if (outside_outputs != 0) begin
+      fail($sformatf("split lane reset: output enabled in %0d cycles outside DATA", outside_outputs));
+    end
 
     $display("training runs done, %0d verdicts, %0d messages", verdicts, message_count);
     if (errors == 0) begin
