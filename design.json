@@ -107,7 +107,7 @@
     "plusargs": [
       "+test=workload +skew=0.3,2.6,5.1,1.8",
       "+test=training +ppm=200,-200,120,-60 +skew=0.0,3.45,7.8,11.2",
-      "+test=protocol,fallback,stale_ack,marked_lane,watch_timeout,nack_bit28,old_format,check_disabled +ppm=50,-50,20,0 +skew=0.3,1.2,2.7,0.9",
+      "+test=protocol,fallback,stale_ack,marked_lane,watch_timeout,nack_bit28,old_format,check_disabled,changed_channel +ppm=50,-50,20,0 +skew=0.3,1.2,2.7,0.9",
       "+test=sequence_wrap,lane_reset_training +ppm=-120,80,150,-30 +skew=4.5,0.6,2.2,6.8",
       "+test=deskew +ppm=200,-200,200,-200 +skew=0.2,16.4,8.7,3.1 +targets=1,4,8,12,16",
       "+test=deskew,overflow +ppm=-200,200,-200,200 +skew=16.3,0.1,8.2,12.6 +targets=2,6,10,14",

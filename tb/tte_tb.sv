@@ -151,6 +151,15 @@ module tte_tb;
     endcase
   endfunction
 
+  function automatic void set_lane_gain(int lane, real codes_per_level);
+    case (lane)
+      0: u_afe0.set_gain(codes_per_level);
+      1: u_afe1.set_gain(codes_per_level);
+      2: u_afe2.set_gain(codes_per_level);
+      default: u_afe3.set_gain(codes_per_level);
+    endcase
+  endfunction
+
   function automatic void lane_phase_step(int lane, real unit_intervals);
     case (lane)
       0: u_afe0.phase_step(unit_intervals);
@@ -713,6 +722,77 @@ module tte_tb;
     check(after_failures, "no message after the failed attempts");
     expect_data_status(0);
     expect_message_status();
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // The far end stays silent until fail_limit attempts have failed and then answers over a shorter cable
+  // (4.5 ADC codes per level unit instead of 3.5). The fallback from slot 3 then fails, and the link must
+  // train again without the host through a normal attempt.
+  task automatic test_changed_channel();
+    logic [31:0] status;
+    int session;
+    int first_message;
+    int state;
+    int saved_train_length;
+    int fallback_requests;
+    int normal_requests;
+    bit fallback_seen;
+    bit reached;
+    real deadline;
+    ensure_data();
+    session = u_east.session;
+    saved_train_length = train_length;
+    train_length = 4096;
+    write_register(ADDR_TRAIN_LEN, 32'(train_length));
+    set_message_control(2000, 1, 2);
+    u_far_end.clear_injections();
+    repeat (4)
+      u_far_end.inject(u_far_end.INJECT_DROP, MSG_TRAIN_REQ);
+    first_message = u_far_end.message_log.size();
+    restart_link();
+    while (u_far_end.inject_kind.size() > 0)
+      @(posedge clk_core);
+    for (int lane = 0; lane < 4; lane++)
+      set_lane_gain(lane, 4.5);
+
+    deadline = now_ns() + 1500.0 * 1000.0;
+    fallback_seen = 0;
+    while (now_ns() < deadline && !(u_east.session > session && u_east.session_words >= 256)) begin
+      read_state(state, status);
+      if (status[24] && status[23:16] >= 8'd2)
+        fallback_seen = 1;
+    end
+    check(u_east.session > session && u_east.session_words >= 256,
+          $sformatf("no data mode within 1.5 ms over the changed channel (STATUS %08h)", status));
+    check(fallback_seen, "STATUS never showed the fallback in use");
+
+    // the first answered attempt is the fallback, and a normal attempt follows it
+    fallback_requests = 0;
+    normal_requests = 0;
+    for (int index = first_message + 4; index < u_far_end.message_log.size(); index++) begin
+      if (u_far_end.message_log[index].resend || u_far_end.message_log[index].kind != MSG_TRAIN_REQ)
+        continue;
+      if (index == first_message + 4)
+        check(u_far_end.message_log[index].argument == 1,
+              "the attempt after two failures did not start with TRAIN_REQ for PAM-16");
+      if (u_far_end.message_log[index].argument == 0)
+        normal_requests++;
+      else if (normal_requests == 0)
+        fallback_requests++;
+    end
+    check(normal_requests >= 1, "no normal attempt after the failed fallback attempt");
+    check(fallback_requests == 1, $sformatf("%0d fallback requests before the normal attempt", fallback_requests));
+    note($sformatf("changed channel: %0d normal TRAIN_REQ after the fallback", normal_requests));
+    if (u_east.session > session) begin
+      expect_data_status(0);
+      expect_register(ADDR_STATUS, 32'h0100_0000, 32'h0, "fallback bit after a normal attempt");
+    end
+
+    write_register(ADDR_CONTROL, 32'h0);
+    for (int lane = 0; lane < 4; lane++)
+      set_lane_gain(lane, 3.5);
+    train_length = saved_train_length;
+    write_register(ADDR_TRAIN_LEN, 32'(train_length));
     set_message_control(2000, 3, 2);
   endtask
 
@@ -2168,6 +2248,7 @@ module tte_tb;
       "training": test_training();
       "protocol": test_protocol();
       "fallback": test_fallback();
+      "changed_channel": test_changed_channel();
       "deskew": test_deskew();
       "core_reset_phases": test_core_reset_phases();
       "register_reset_phases": test_register_reset_phases();

@@ -11,10 +11,10 @@ module tte_tb_afe #(
 );
   import tte_tb_pkg::*;
 
-  localparam real    GAIN = 3.5;
   localparam longint SPAN_FS = 6 * SYMBOL_FS;
   localparam longint CHANNEL_DELAY_FS = 8 * SYMBOL_FS;
 
+  real    gain = 3.5;
   longint period_fs = SYMBOL_FS;
   longint origin_fs;
   longint edge_count;
@@ -57,7 +57,7 @@ module tte_tb_afe #(
       offset_fs = relative_fs - symbol * SYMBOL_FS;
       sum += tx_level[LANE][int'(symbol % HISTORY)] * pulse[int'(floor_div(offset_fs + 500, 1000)) + PULSE_GRID];
     end
-    return GAIN * sum;
+    return gain * sum;
   endfunction
 
   function automatic logic [7:0] quantize(real value);
@@ -74,6 +74,10 @@ module tte_tb_afe #(
   endfunction
 
   // knobs
+  function automatic void set_gain(real value);
+    gain = value;
+  endfunction
+
   function automatic void set_ppm(real value);
     longint new_period_fs;
     new_period_fs = longint'(real'(SYMBOL_FS) / (1.0 + value * 1.0e-6) + 0.5);
