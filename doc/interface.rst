@@ -507,7 +507,7 @@ Fields
    Writing 1 makes the link return to training from any state, with the same effect as a lane going down. The bit always reads 0. The return starts in the core cycle after the write and takes place once, even if a lane error causes a return in the same cycle.
 
 ``STATUS.state``
-   The sequencer state: 0 IDLE, 1 REQ_PAM2, 2 BLIND, 3 REQ_PAM16, 4 TRAIN, 5 RECENTER, 6 CAPTURE, 7 CORRELATE, 8 DESKEW, 9 VERIFY, 10 TAPS, 11 REQ_DATA, 12 WATCH, 13 DATA. ``STATUS`` [4] is 1 while the state is DATA. The lane down and overflow bits show lane N at bit N of their field. The training failures field counts consecutive failed attempts, saturates at 255 and clears on entering DATA. The fallback bit is set at the start of a fallback attempt and cleared at the start of a normal one.
+   The sequencer state: 0 IDLE, 1 REQ_PAM2, 2 BLIND, 3 REQ_PAM16, 4 TRAIN, 5 RECENTER, 6 CAPTURE, 7 CORRELATE, 8 DESKEW, 9 VERIFY, 10 TAPS, 11 REQ_DATA, 12 WATCH, 13 DATA. ``STATUS`` [4] is 1 while the state is DATA. The lane down and overflow bits show lane N at bit N of their field. The training failures field counts consecutive failed attempts, saturates at 255 and clears on entering DATA. The fallback bit is set at the start of a fallback attempt and cleared at the start of a normal one. An attempt is a fallback once the failure count has reached ``MSG_CONTROL.fail_limit`` and slot 3 holds a good snapshot, except that after a failed fallback attempt the attempts are normal until one of them fails (chapter Training, Failures and fallback).
 
 ``FRAME_PERIOD``
    The written word is taken as an unsigned 32-bit number. A value below 41 is stored as 41, a value above 496 as 496, and the register reads back the stored value. The sequencer takes P at the start of each attempt.

@@ -81,7 +81,7 @@ The sequencer holds the state that ``STATUS.state`` shows. The normal order is I
      - Enables the east port from the first data symbol and stores slot 3.
      - none
 
-A message that fails (ACK missing after the resends) and a failed correlation are training failures. A failed correlation is a lane without a frame start in CORRELATE or VERIFY, a withhold count above 20, frame starts that differ in VERIFY, and a failed frame check in WATCH. Each failure adds one to the failure count and starts a new attempt in REQ_PAM2. A lane that goes down, an overflow flag and ``CONTROL.restart`` also start a new attempt, but they are not failures. Clearing ``CONTROL.enable`` returns the link to IDLE from any state.
+A message that fails (ACK missing after the resends) and a failed correlation are training failures. A failed correlation is a lane without a frame start in CORRELATE or VERIFY, a withhold count above 20, frame starts that differ in VERIFY, and a failed frame check in WATCH. Each failure adds one to the failure count and starts a new attempt in REQ_PAM2. A lane that goes down, an overflow flag and ``CONTROL.restart`` also start a new attempt, but they are not failures. A ``DATA_REQ`` that fails after the link has left REQ_DATA is not a training failure and is not counted. Clearing ``CONTROL.enable`` returns the link to IDLE from any state.
 
 The lane controls follow the state. The mode is sampled by the buffer with each pop and travels with the sample through the lane.
 
@@ -216,12 +216,12 @@ Return to training
 
 A return to training is started by any lane down, any overflow flag, ``CONTROL.restart`` or a training failure. The east port is disabled in the core cycle in which a lane flag rises, a restart takes effect or a failure is seen. All buffers are flushed and the withhold counts cleared in the cycle after the event. A flush also makes each buffer clear its lane's overflow flag. In release 1.2 it also cancels a window capture that is armed or running, so that a cut capture cannot end a later one early with its ``capture_done``. The link then enters REQ_PAM2, which waits until no lane is down, flushes again and waits until no overflow flag is set. The second flush removes the samples that the other lanes gathered while a lane was down and the strobe was stopped. A running lane behind a stopped one fills its buffer within about 32 samples, and a full buffer's write pointer stops, so that lane reads as down too. Its overflow flag tells it apart, and the sequencer flushes on it while it waits, so the running lanes come up again and the wait ends as soon as the stopped lane is back. The ``TRAIN_REQ`` that follows switches the far end back to training from whatever it was sending, and it is acknowledged and resent like every message.
 
-A message in flight is never aborted. The sequencer sends its next message once the tap transfer is idle, and it ignores the ``done`` of a message that it no longer waits for. The same holds for a snapshot store that a return interrupts.
+A message in flight is never aborted. The sequencer sends its next message once the tap transfer is idle, and it ignores the ``done`` of a message that it no longer waits for. A snapshot store or restore that a return interrupts also runs to its end, and the next attempt sends its first ``TRAIN_REQ`` or starts its restore only after that. The ``done`` of an interrupted store into slot 3 still counts (Failures and fallback). On a return to IDLE the lanes are cleared again at the ``done`` of an interrupted restore, because the restore goes on writing them until then.
 
 Failures and fallback
 =====================
 
-The failure count (``STATUS`` [23:16]) counts consecutive failures, saturates at 255 and clears on entering DATA. An attempt starts as a fallback when ``MSG_CONTROL.fail_limit`` is not 0, the failure count has reached it, and slot 3 has been written since the core reset. A fallback attempt restores slot 3 into all four lanes at the end of REQ_PAM2, skips BLIND and continues with REQ_PAM16. ``STATUS`` [24] is set at the start of a fallback attempt and cleared at the start of a normal one. Without a good snapshot every attempt is normal, and a fail_limit of 0 disables the fallback.
+The failure count (``STATUS`` [23:16]) counts consecutive failures, saturates at 255 and clears on entering DATA. An attempt starts as a fallback when ``MSG_CONTROL.fail_limit`` is not 0, the failure count has reached it, slot 3 has been written since the core reset, and the last failure did not end a fallback attempt. Slot 3 counts as written by the sequencer's store on entering DATA, once that store is done, even if the link has returned to training meanwhile. A host write into slot 3 does not count, and neither does a store during which the lanes were cleared by a return to IDLE. After a failed fallback attempt the attempts are normal until one of them fails, so fallback and normal attempts alternate while the failures go on, and a link whose channel has changed since slot 3 was stored trains again from BLIND. A fallback attempt restores slot 3 into all four lanes at the end of REQ_PAM2, skips BLIND and continues with REQ_PAM16. ``STATUS`` [24] is set at the start of a fallback attempt and cleared at the start of a normal one. Without a good snapshot every attempt is normal, and a fail_limit of 0 disables the fallback.
 
 Snapshots
 =========
@@ -278,7 +278,7 @@ Unit verification
      - Store and read back all eight slots, restore with each word loaded once, ``done`` timing. Host reads and writes of the slot in use, started at every cycle from one before the pulse to 38 after it, for stores and restores. Idle host latency and a request dropped one cycle late.
      - pass, longest host wait 36 cycles
    * - ``sequencer_tb``
-     - Full training through every state with stub units, a lane-buffer model and a far end that marks and precodes frames. Deskew at P = 41 with lanes late and early by 16 to 20, at P = 496 and at P = 127. Out-of-range skew, lane not found, VERIFY mismatch, failed ``TAPS`` messages, fallback after two failed ``TRAIN_REQ``, lane down in TRAIN, overflow in DATA, a far end that never sends the marked frame, a frame with no verdict in WATCH, and enable cleared and set again. Each run checks the state order, messages, snapshot slots, withhold counts, the first data pop and the first enabled output.
+     - Full training through every state with stub units, a lane-buffer model and a far end that marks and precodes frames. Deskew at P = 41 with lanes late and early by 16 to 20, at P = 496 and at P = 127. Out-of-range skew, lane not found, VERIFY mismatch, failed ``TAPS`` messages, fallback after two failed ``TRAIN_REQ``, lane down in TRAIN, overflow in DATA, a far end that never sends the marked frame, a frame with no verdict in WATCH, and enable cleared and set again. A failed fallback attempt followed by a normal one, and nine failed messages in alternating attempts. After a core reset, a restart 1, 16 and 33 cycles into the slot 3 store and a lane down 5 cycles after the first output, each followed by two failures and a fallback. Enable cleared during a restore. A lane return that reaches ``current`` and ``step`` but not ``output_on`` (forced). Each run checks the state order, messages, snapshot slots, withhold counts, the first data pop and the first enabled output, and every cycle checks that the output is enabled only in DATA and that no ``TRAIN_REQ`` goes out while a snapshot operation runs.
      - pass
 
 Each bench was seen to fail on a copy of the RTL with one fault put in: the correlator's window index started one too late, and the inverted comparison replaced by the plain one; the snapshot store's host block after ``host_ack`` removed, the host allowed in the cycle of a function pulse, and the restore reads not treated as memory use; the sequencer's switch made without waiting for the frame start, the withhold count computed with the wrong sign, and the failure count not cleared in DATA. The benches model the neighbouring units, so the interplay with the real lanes, buffers, windows and tap transfer is left to the top-level testbench.
