@@ -44,6 +44,7 @@ module tb_rotator_hold;
   logic         rot_step;
   logic         rot_dir;
   logic [15:0]  freq;
+  logic         read_ready;
 
   int errors = 0;
   int issued = 0;
@@ -64,6 +65,7 @@ module tb_rotator_hold;
     .rst_lane_n     (rst_lane_n),
     .test_mode      (1'b0),
     .rst_core_n     (rst_core_n),
+    .read_ready     (read_ready),
     .sample         (sample),
     .rd_gray        (rd_gray),
     .overflow_clear (overflow_clear),
@@ -94,6 +96,7 @@ module tb_rotator_hold;
     .fill           (fill),
     .down           (down),
     .overflow       (overflow),
+    .read_ready     (read_ready),
     .out_valid      (ebuf_valid),
     .out_sample     (ebuf_sample),
     .out_rot_step   (ebuf_rot_step),
