@@ -124,6 +124,12 @@ module tte_tb;
   always @(posedge clk_core)
     core_cycles++;
 
+  longint last_valid_cycle;
+
+  always @(posedge clk_core)
+    if (dec_valid)
+      last_valid_cycle = core_cycles;
+
   initial begin
     #3.1;
     forever begin
@@ -793,6 +799,80 @@ module tte_tb;
       set_lane_gain(lane, 3.5);
     train_length = saved_train_length;
     write_register(ADDR_TRAIN_LEN, 32'(train_length));
+    set_message_control(2000, 3, 2);
+  endtask
+
+  // A return inside the slot 3 store of DATA entry: the store runs to its end and slot 3 counts as written,
+  // so the third attempt after two failures restores it. The host fills slot 3 after the core reset, which
+  // does not count, and the stored record must replace every word of it. Restarts land 15 to 35 cycles after
+  // the first dec_valid word, and one lane reset 5 cycles after it.
+  task automatic slot3_return_trial(input int delay, input bit lane_reset);
+    logic [31:0] word;
+    logic [31:0] status;
+    int session;
+    int first_message;
+    int landed;
+    int replaced;
+    longint first_word;
+    bit reached;
+    real deadline;
+    reset_all();
+    configure_link();
+    set_message_control(200, 0, 2);
+    for (int index = 0; index < 32; index++)
+      write_register(ADDR_SNAPSHOT + 12'(96 + index), 32'hA5C3_0000 + 32'(index));
+    u_far_end.clear_injections();
+    session = u_east.session;
+    enable_link();
+    deadline = now_ns() + attempt_us * 1000.0;
+    while (u_east.session == session && now_ns() < deadline)
+      @(posedge clk_core);
+    check(u_east.session > session, "slot 3 return: no data mode after the core reset");
+    if (u_east.session == session)
+      return;
+    first_word = core_cycles;
+    u_far_end.inject(u_far_end.INJECT_DROP, MSG_TRAIN_REQ);
+    u_far_end.inject(u_far_end.INJECT_DROP, MSG_TRAIN_REQ);
+    first_message = u_far_end.message_log.size();
+    wait_cycles(delay);
+    if (lane_reset) begin
+      #2.5;
+      rst_lane_n[2] = 1'b0;
+      #150.0;
+      rst_lane_n[2] = 1'b1;
+    end else begin
+      restart_link();
+    end
+    wait_cycles(64);
+    landed = int'(last_valid_cycle - first_word) + 1;
+    check(lane_reset || (landed >= 15 && landed <= 35),
+          $sformatf("slot 3 return: restart took effect %0d cycles after the first word, not 15 to 35", landed));
+    wait_data(u_east.session, attempt_us, reached);
+    if (!reached)
+      return;
+
+    // two lost TRAIN_REQ for PAM-2, then the fallback asks for PAM-16 at once
+    check(u_far_end.message_log.size() >= first_message + 3, "slot 3 return: fewer than three attempts");
+    for (int index = first_message; index < u_far_end.message_log.size() && index < first_message + 3; index++)
+      check(u_far_end.message_log[index].kind == MSG_TRAIN_REQ
+            && u_far_end.message_log[index].argument == ((index == first_message + 2) ? 1 : 0),
+            $sformatf("slot 3 return %0d cycles after the first word: message %0d is type %0d argument %0d", landed,
+                      index - first_message, u_far_end.message_log[index].kind, u_far_end.message_log[index].argument));
+    replaced = 0;
+    for (int index = 0; index < 32; index++) begin
+      read_register(ADDR_SNAPSHOT + 12'(96 + index), word);
+      if (word != 32'hA5C3_0000 + 32'(index))
+        replaced++;
+    end
+    check(replaced == 32, $sformatf("slot 3 return: %0d of 32 words of slot 3 replaced by the store", replaced));
+    read_register(ADDR_STATUS, status);
+    note($sformatf("slot 3 return %0d cycles after the first word: STATUS %08h", landed, status));
+  endtask
+
+  task automatic test_slot3_return();
+    int delays [$] = '{7, 14, 21, 5};
+    foreach (delays[trial])
+      slot3_return_trial(delays[trial], trial == 3);
     set_message_control(2000, 3, 2);
   endtask
 
@@ -2249,6 +2329,7 @@ module tte_tb;
       "protocol": test_protocol();
       "fallback": test_fallback();
       "changed_channel": test_changed_channel();
+      "slot3_return": test_slot3_return();
       "deskew": test_deskew();
       "core_reset_phases": test_core_reset_phases();
       "register_reset_phases": test_register_reset_phases();
