@@ -113,8 +113,7 @@
       "+test=deskew,overflow +ppm=-200,200,-200,200 +skew=16.3,0.1,8.2,12.6 +targets=2,6,10,14",
       "+test=deskew,data_request +frame_period=41 +ppm=200,-200,-100,100 +skew=0.4,18.3,9.6,0.9 +targets=3,11,17",
       "+test=deskew,overflow +frame_period=41 +ppm=-200,200,100,-100 +skew=18.2,0.3,9.5,17.7 +targets=1,9",
-      "+test=core_reset_phases,register_reset_phases,core_reset,core_reset_message,stopped_resets,check_reset +ppm=100,-100,50,-50 +skew=1.5,0.2,3.3,2.4",
-      "+test=slot3_return +ppm=100,-100,50,-50 +skew=1.5,0.2,3.3,2.4",
+      "+test=core_reset_phases,register_reset_phases,core_reset,core_reset_message,stopped_resets,check_reset,slot3_return +ppm=100,-100,50,-50 +skew=1.5,0.2,3.3,2.4",
       "+test=lane_resets,lane_stop,capture_lane_reset,correlate_restart,capture_cut,arm_reset +ppm=200,-200,0,100 +skew=2.1,5.7,0.4,9.9",
       "+test=collisions,check_layout +ppm=30,-150,200,-200 +skew=0.8,3.9,12.2,6.1",
       "+test=far_skew,frozen_equalizer +ppm=-80,150,40,-200 +skew=0.3,22.6,2.2,1.4"
