@@ -524,7 +524,7 @@ Fields
    rot_rate is the least number of valid symbols between two rotator steps of one lane. rot_latency is the number of buffer entries between the synchronized write pointer and the first sample taken at a new code, as derived in the chapter Elastic buffers, deskew and training windows, under Rotator step tag.
 
 ``MSG_CONTROL``
-   timeout in core cycles, max_retry resends of one message, and fail_limit consecutive training failures after which the next attempt restores the last good snapshot and skips BLIND. A fail_limit of 0 disables the fallback. check_disable turns the response check off when it is 1 (see Responses from the far end). Its reset value is 0, and a write that leaves [31:24] at 0 keeps the check on.
+   timeout in core cycles, max_retry resends of one message, and fail_limit consecutive training failures after which the next attempt restores the last good snapshot and skips BLIND (after a failed fallback attempt the next attempt is a normal one, see ``STATUS``). A fail_limit of 0 disables the fallback. check_disable turns the response check off when it is 1 (see Responses from the far end). Its reset value is 0, and a write that leaves [31:24] at 0 keeps the check on.
 
 ``FFE_INIT``
    The main tap c0 loaded at the start of BLIND, and the pre-cursor tap c-1, which is held at this value during all adaptation. Both are 16-bit two's complement with 1.0 = 4096. The reset value 18725 suits a channel gain of 3.5 ADC codes per level unit.
