@@ -1,9 +1,10 @@
 source flow/setup.tcl
-# ECO_ROUND counts the rounds on the routed database: round 1 starts from detailed routing and each
-# later round from the one before, since new nets are repaired on estimates and a round can leave
-# misses that only the next extraction shows.
+# ECO_ROUND counts the rounds on the routed database: round 1 starts from detailed routing and round 2
+# from round 1, since new nets are repaired on estimates and a round can leave misses that only the
+# next extraction shows. Round 3 comes after the slew sizing rounds and closes what they and round 2
+# left, with a wider margin, since its result goes to sign-off.
 set round $::env(ECO_ROUND)
-set source_db [expr {$round == 1 ? "8_route" : "9_eco_[expr {$round - 1}]"}]
+set source_db [dict get {1 8_route 2 9_eco_1 3 9_eco_sizing_2} $round]
 set target_db 9_eco_$round
 read_db $build_dir/$source_db.odb
 read_constraints
@@ -131,11 +132,19 @@ report_check_types -max_slew -max_capacitance -violators
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# Nets that the repair changes lose their extracted parasitics. Without an estimate they would be timed
+# on wire load models, which leave out the wire and made each round's gain vanish once the nets were
+# routed, so the global routes are estimated first and the extracted parasitics read over them.
+estimate_parasitics -global_routing
+read_spef -corner slow $build_dir/${source_db}_slow.spef
+read_spef -corner fast $build_dir/${source_db}_fast.spef
+
 foreach entry $pin_buffers {
   buffer_loads {*}[lrange $entry 0 3]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -max_passes 5
+repair_timing -setup -setup_margin [expr {$round < 3 ? 0.05 : 0.1}] -sequence "sizeup,swap,buffer" -max_passes 5
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]
