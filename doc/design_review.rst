@@ -94,14 +94,14 @@ Open items
 
 R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
-The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under ECO 1).
+The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under Release 1.2).
 
-The database of release 1.1 is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Runs clean1 and clean2 built the same routed database, and run clean3 built a different one from the same commit, from scan stitching on. It passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded; setup +0.194 ns and hold +0.059 ns against +0.193 and +0.052 ns). The flow scripts of release 1.1 are frozen, so the sort was not changed. Release 1.2 is made on the database of release 1.1 as released.
+The database of release 1.1 is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Runs clean1 and clean2 built the same routed database, and run clean3 built a different one from the same commit, from scan stitching on. It passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded; setup +0.194 ns and hold +0.059 ns against +0.193 and +0.052 ns). The flow keeps the sort, so the same holds for the database of release 1.2.
 
-ECO 1
-=====
+Release 1.2
+===========
 
-ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapter Back channel, Response check). It changes the architecture, so its plan was reviewed in the same way before the change was made, by a reader who had only the requirements and the plan. That review gave E1 to E4. Release 1.2 also carries a fix of the window capture (chapter Elastic buffers, deskew and training windows, under Training windows), which closes E5 and E6. The fix column gives the design of release 1.2.
+Release 1.2 adds a check field to back-channel responses (chapter Back channel, Response check). It changes the architecture, so its plan was reviewed in the same way before the change was made, by a reader who had only the requirements and the plan. That review gave E1 to E4, for a change planned as an ECO on the routed database of release 1.1. Release 1.2 is laid out from its sources instead, and the ECO's scripts run at commit 826c6d4. Release 1.2 also carries a fix of the window capture (chapter Elastic buffers, deskew and training windows, under Training windows), which closes E5 and E6. The fix column gives the design of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +115,8 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
    * - E1
      - Synthesis gates every group of eight or more flops that share an enable, and the sequence number, ``ok`` and the back-channel counters are clocked through such gates. A cone copy that stops at D pins leaves the gate enables on the old logic. A NACK with bit 28 flipped then fails the check at the D pins while the gate still opens on the old ACK match, so the sequence number moves without ``done``, the resend reads the wrong message slot with a good CRC, nothing is counted, and equivalence fails. A new counter behind a gate of its own would also change the frozen clock tree, whose core skew of 0.520 ns lies 0.08 ns inside its limit.
      - high
-     - The cone copy takes the enable pin of every clock gate as an endpoint beside every D pin and patches the enable logic in place, keeping the gate cell and its clock net. New flops are not clock-gated, and their enables are multiplexers. Equivalence of the patched database against the patched RTL is proved before routing.
-     - bench case ``nack_bit28`` in the top-level bench and in the unit bench of the tap transfer, the equivalence proof of the patched database against the patched RTL before routing, and sign-off's equivalence check on the database of release 1.2
+     - Release 1.2 is synthesised and laid out from its sources, so every gate's enable is built from the RTL with the rest of the logic.
+     - bench case ``nack_bit28`` in the top-level bench and in the unit bench of the tap transfer, and sign-off's equivalence and RTL checks on the database of release 1.2
    * - E2
      - The plan first made ``MSG_CONTROL`` [24] an enable of the check with reset value 1. Bits [31:24] are reserved in release 1.1, so software of release 1.1 writes 0 there (0x00231388, for example) and turns the check off without notice, and the reset value of the register changes.
      - medium
@@ -125,8 +125,8 @@ ECO 1 adds a check field to back-channel responses and gives release 1.2 (chapte
    * - E3
      - Release 1.1 registers only bits [31:12] of a response at the port. The plan took bits [11:0] as registered already and counted 9 new flops. The 12 pins gain a load and setup and hold arcs that the chip top has never timed, and a top that ties them off, as release 1.1 allowed, fails every response.
      - medium
-     - The check is made on the word at the port and its result registered in one flop, ``rx_field_ok``, beside the response register (chapter Back channel, Implementation), listed as an added cell in the ECO's sign-off configuration, which no longer allows ``bc_rx_data[11:0]`` to be unread. The 12 port flops of the plan, tried first, put the check logic ahead of the response match, which then missed setup (run eco1b). New views go with the release, and the chapter Integration notes states that the top must drive the 12 pins and that all 32 inputs now see the check logic.
-     - the added register listed in the frozen check of the ECO's sign-off configuration, the model check on the views of release 1.2, and the top-level bench, whose far end sends the check field
+     - The check is made on the word at the port and its result registered in one flop, ``rx_field_ok``, beside the response register (chapter Back channel, Implementation). The sign-off configuration no longer allows ``bc_rx_data[11:0]`` to be unread. The 12 port flops of the plan, tried first, put the check logic ahead of the response match, which then missed setup (run eco1b). New views go with the release, and the chapter Integration notes states that the top must drive the 12 pins and that all 32 inputs now see the check logic.
+     - sign-off's structure check, which finds no unread input, the model check on the views of release 1.2, and the top-level bench, whose far end sends the check field
    * - E4
      - The check is affine in the payload, so an initial value other than zero does not by itself reject the format of release 1.1. With the standard polynomial 0x80F and the initial value 0xFFF, the release 1.1 words 0x80403000 and 0x82C12000 carry a correct check of zero. With 0x80F every initial value lets some release 1.1 word pass.
      - low

@@ -39,7 +39,7 @@ The block is placed with the AFE to its west and the data-mode decoder to its ea
      - 117
      - ``clk_core`` and ``rst_core_n`` beside the keep-out, then the register, scan and test pins east of the south macro row
 
-Every signal pin sits on the die edge, and the LEF gives its exact place. Of the 136 data inputs of release 1.1, 12 (``bc_rx_data[11:0]``) are unread and load nothing, 102 load their pin with 2 to 10 fF, and the rest with at most 17 fF, except ``rst_lane0_n``, ``rst_lane2_n`` and ``rst_lane3_n`` with 27 to 31 fF. The clock ports load theirs with 53 to 72 fF, the wire up to the tree's first buffer. No input port net reaches a load more than 150 um from its pin: where the logic lies further in, the port meets a buffer beside the pin.
+Every signal pin sits on the die edge, and the LEF gives its exact place. Of the 136 data inputs, 102 load their pin with 2 to 10 fF, and the rest with at most 17 fF, except ``rst_lane0_n``, ``rst_lane2_n`` and ``rst_lane3_n`` with 27 to 31 fF. The clock ports load theirs with 53 to 72 fF, the wire up to the tree's first buffer. No input port net reaches a load more than 150 um from its pin: where the logic lies further in, the port meets a buffer beside the pin.
 
 Power
 =====
@@ -94,9 +94,9 @@ The AFE must apply a new rotator code with the latency stated in the chapter Int
 Response check field
 ====================
 
-The delivered views are those of release 1.1. Release 1.2 is specified here and implemented as ECO 1, which has not yet closed timing (runs eco1, eco1b, eco1c and eco1d), so its views and their figures do not exist yet. Release 1.2 reads all 32 bits of ``bc_rx_data``. Bits [11:0] carry the check field of every response, as the chapter Interface specifies under Responses from the far end, and the chip top must drive them from the link together with bits [31:12]. Release 1.1 did not read them, so a top could tie them off. With release 1.2 such a top fails the check on every response, no message is acknowledged, and the link never reaches data mode unless software sets ``MSG_CONTROL.check_disable``.
+Release 1.2 reads all 32 bits of ``bc_rx_data``. Bits [11:0] carry the check field of every response, as the chapter Interface specifies under Responses from the far end, and the chip top must drive them from the link together with bits [31:12]. Release 1.1 did not read them, so a top could tie them off. With release 1.2 such a top fails the check on every response, no message is acknowledged, and the link never reaches data mode unless software sets ``MSG_CONTROL.check_disable``.
 
-In release 1.2 the check of every response is made on the word at the pins and registered in one flop beside the response register, so all 32 inputs of ``bc_rx_data`` now reach the check logic as well as, for bits [31:12], their port flops; the input budget of 4.0 ns applies to them as before. Their pins keep the shape, layer and place of release 1.1, so the pins of the LEF do not change. The 12 pins of bits [11:0] gain a load, their buffer beside the pin, and bits [31:12] load their buffers with the check logic too. The timing models of release 1.2 carry setup and hold arcs for bits [11:0] against ``clk_core`` where release 1.1 had none, and longer setup arcs for bits [31:12], so a chip top that was timed with the models of release 1.1 must time these inputs again. The model check of the release 1.2 views compares these arcs with flat timing of the ECO database, as it does at every other port.
+In release 1.2 the check of every response is made on the word at the pins and registered in one flop beside the response register, so all 32 inputs of ``bc_rx_data`` reach the check logic as well as, for bits [31:12], their port flops. The input budget of 4.0 ns applies to them as before. The pins keep the shape, layer and place of release 1.1, so the pins of the LEF do not change. The 12 pins of bits [11:0] gain a load where release 1.1 had none. The timing models of release 1.2 carry setup and hold arcs for bits [11:0] against ``clk_core`` where release 1.1 had none, and longer setup arcs for bits [31:12], so a chip top that was timed with the models of release 1.1 must time these inputs again. The model check of the release 1.2 views compares these arcs with flat timing of the routed block, as it does at every other port.
 
 Resets and modes
 ================

@@ -772,10 +772,18 @@ A message in progress also runs to its end after a ``CONTROL.restart`` write or 
 Release 1.1
 ===========
 
-This chapter specifies release 1.2, which differs from release 1.1 in the response check and in the end of a window capture at a return to training. In release 1.1 bits [11:0] of a response are zero and are not read, ``MSG_CONTROL`` [31:24] is reserved, and address 0x014 is reserved. With ``MSG_CONTROL.check_disable`` at 1, release 1.2 behaves at the back-channel ports exactly as release 1.1. Its registers then differ only in that ``MSG_CONTROL`` [24] reads 1 and ``MSG_CHECK`` keeps the count that it had reached.
+This chapter specifies release 1.2, which differs from release 1.1 in the response check, in the end of a window capture at a return to training, and in the corrections listed at the end of this section. In release 1.1 bits [11:0] of a response are zero and are not read, ``MSG_CONTROL`` [31:24] is reserved, and address 0x014 is reserved. With ``MSG_CONTROL.check_disable`` at 1, release 1.2 behaves at the back-channel ports exactly as release 1.1. Its registers then differ only in that ``MSG_CONTROL`` [24] reads 1 and ``MSG_CHECK`` keeps the count that it had reached.
 
 A far end of the release 1.1 format sends zeros in bits [11:0], and no valid response of that format has a correct check. With the check on, every response of such a far end is dropped and counted in ``MSG_CHECK``, every message fails after ``MSG_CONTROL.max_retry`` resends, and the link never reaches data mode. Software written for release 1.1 leaves ``MSG_CONTROL`` [31:24] at 0 and therefore runs release 1.2 with the check on.
 
 In release 1.1 a return to training does not end a window capture. A capture that runs goes on with the symbols of the next attempt until it has 512, and a window read waits for it. The end of such a capture can fall in the cycle that arms the next capture and then ends that one early (chapter Design review, finding E5). A return in the cycle that arms a capture, with no pop in that cycle, leaves all four windows armed until the next capture is armed. Every window read then waits until that arm, and without end while ``CONTROL.enable`` is 0, so the wait bound under Waits and collisions does not hold. The register port carries one transfer at a time, so every later transfer waits as well.
+
+Release 1.2 also corrects the following behaviour of release 1.1.
+
+* A lane reset reaches the core only through a synchronizer. In release 1.1 it could leave ``dec_valid`` high through a retraining.
+* After a failed fallback attempt the next attempt is a normal one. In release 1.1 every attempt after ``fail_limit`` failures was a fallback, so a stale slot 3 kept the link down.
+* Slot 3 counts as written once its store ends, also when a return interrupts it.
+* The rotator takes no step while the tag of the previous step is pending.
+* The register bridge starts no transfer while the core is in reset. In release 1.1 a write could be performed twice after a short core reset.
 
 ``ID`` reads 0x54544501 in both releases. Software can tell them apart by writing 1 to ``MSG_CONTROL`` [24] and reading it back, because release 1.1 reads 0 there.
