@@ -132,16 +132,20 @@ report_check_types -max_slew -max_capacitance -violators
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+foreach entry $pin_buffers {
+  buffer_loads {*}[lrange $entry 0 3]
+}
 
 # Nets that the repair changes lose their extracted parasitics. Without an estimate they would be timed
 # on wire load models, which leave out the wire and made each round's gain vanish once the nets were
-# routed, so the global routes are estimated first and the extracted parasitics read over them.
-estimate_parasitics -global_routing
-read_spef -corner slow $build_dir/${source_db}_slow.spef
-read_spef -corner fast $build_dir/${source_db}_fast.spef
-
-foreach entry $pin_buffers {
-  buffer_loads {*}[lrange $entry 0 3]
+# routed, so the global routes are estimated and the extracted parasitics read over them. A round
+# that inserts pin buffers keeps the wire load models: the estimate then stops on the buffers' nets,
+# which have no global route yet (EST-0005), or, with those routed first, on a net whose stored
+# guides miss a pin (RSZ-0074). The later rounds repair what such a round leaves.
+if {![llength $pin_buffers]} {
+  estimate_parasitics -global_routing
+  read_spef -corner slow $build_dir/${source_db}_slow.spef
+  read_spef -corner fast $build_dir/${source_db}_fast.spef
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [expr {$round < 3 ? 0.05 : 0.1}] -sequence "sizeup,swap,buffer" -max_passes 5
