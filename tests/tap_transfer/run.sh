@@ -66,4 +66,23 @@ else
         status=1
     fi
 fi
+
+# the bench must catch a host port that issues a read again while one is in flight
+broken_host=$build_dir/broken_host_rtl
+mkdir -p "$broken_host"
+cp rtl/tte_sram_1p256x32.sv rtl/tte_crc16.sv "$broken_host/"
+sed 's/!function_access \& (host_pipe == 2'"'"'b00)/!function_access/' rtl/tte_tap_transfer.sv > "$broken_host/tte_tap_transfer.sv"
+if cmp -s rtl/tte_tap_transfer.sv "$broken_host/tte_tap_transfer.sv"; then
+    echo "BENCH FAIL broken host copy: edit matched nothing"
+    status=1
+elif ! build broken_host "$broken_host"; then
+    echo "BENCH FAIL broken host copy does not build, see $build_dir/broken_host.build.log"
+    status=1
+else
+    result=$(run broken_host host)
+    case "$result" in
+        "BENCH PASS host") echo "BENCH FAIL broken host copy passed"; status=1 ;;
+        *) echo "broken host copy caught by: host" ;;
+    esac
+fi
 exit $status

@@ -235,6 +235,7 @@ module tap_transfer_tb;
   int          done_cycle = 0;
   logic        held_valid = 1'b0;
   logic [31:0] held_data = '0;
+  logic        host_ack_before = 1'b0;
 
   always @(negedge clk) begin
     cycle = cycle + 1;
@@ -281,7 +282,15 @@ module tap_transfer_tb;
         end
       end
     end
+    // host port: one acknowledge for each request, a single-cycle pulse while the request is held
+    if (rst_n & host_ack & !host_req) begin
+      fail("host_ack without a held request");
+    end
+    if (rst_n & host_ack & host_ack_before) begin
+      fail("host_ack longer than one cycle");
+    end
     done_before = rst_n & done;
+    host_ack_before = rst_n & host_ack;
     -> tick;
   end
 
