@@ -138,15 +138,13 @@ foreach entry $pin_buffers {
 
 # Nets that the repair changes lose their extracted parasitics. Without an estimate they would be timed
 # on wire load models, which leave out the wire and made each round's gain vanish once the nets were
-# routed, so the global routes are estimated and the extracted parasitics read over them. A round
-# that inserts pin buffers keeps the wire load models: the estimate then stops on the buffers' nets,
-# which have no global route yet (EST-0005), or, with those routed first, on a net whose stored
-# guides miss a pin (RSZ-0074). The later rounds repair what such a round leaves.
-if {![llength $pin_buffers]} {
-  estimate_parasitics -global_routing
-  read_spef -corner slow $build_dir/${source_db}_slow.spef
-  read_spef -corner fast $build_dir/${source_db}_fast.spef
-}
+# routed. Every net is therefore estimated from its placement and the extracted parasitics are read
+# over the estimates, so only the changed nets keep an estimate. The placement estimate needs no
+# global route, which stopped the estimate on the nets of new pin buffers (EST-0005) and on nets
+# whose stored guides miss a pin (RSZ-0074).
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/${source_db}_slow.spef
+read_spef -corner fast $build_dir/${source_db}_fast.spef
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [expr {$round < 3 ? 0.05 : 0.1}] -sequence "sizeup,swap,buffer" -max_passes 5
 repair_timing -hold -hold_margin 0.05
