@@ -79,24 +79,28 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench and simulation named in the table passes on the RTL of commit d2226bd, which has been frozen since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean1 built the routed database from a clean checkout, and its sign-off runs (signoff7 at commit ec4538b and signoff9 at 02f3da7) passed the bench, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL match and every layout and timing check. Run clean2 rebuilt the database from a clean checkout of commit 2d45c95, whose ECO buffers the input pins with long port nets, and its sign-off run signoff11 passed the same checks. The Murphi runs were last made on commit fa42d48, and the protocol RTL has not changed since.
+Every bench run, unit bench and simulation named in the tables passes on the RTL of commit 737188d, the RTL of release 1.2, which has not changed since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean4 built the routed database of release 1.2 at commit 7f7b92e, and its sign-off run signoff14 passed the bench, the gate-level runs, equivalence, the RTL match and every layout check; setup misses at one endpoint by 0.083 ns. The Murphi runs were last made on commit fa42d48. The model has no check field: a response that fails the check is dropped, which the model's rule for a lost response covers.
 
-Sign-off's mutants check on the bench of commit a216d70 (and again in run signoff8) catches 28 of the 30 mutants of the all-modules draw and all 20 of the control draw. Mutants 12 and 26 of the all-modules draw survive.
+Sign-off's mutants check on the bench of release 1.2 catches 28 of the 30 mutants of the all-modules draw, with mutants 11 and 27 surviving, in the CI runs on commits 819c148 and 0fe4b5e. In the control draw the run on 819c148 caught 19 of 20, with mutant 105 surviving; the run on 0fe4b5e, whose RTL and top-level bench are the same, set mutant 105 aside by the command's rule for changes of unused reads only and caught 20 of 20. The draw follows the RTL, so the numbers differ from those of release 1.1, where the same two mutants of the all-modules draw were 12 and 26.
 
-Survivor 12 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
+Survivor 11 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
 
-Survivor 26 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane 1 reset is the only event that leaves window 1 short of the others, and it also marks the lane down, on which the sequencer leaves CAPTURE at the next core clock edge. The mutant could show only if a capture cut short by such a reset finished within the two cycles around the arm of a later capture. In release 1.1 this happens at the shortest settings, and the design without the mutant then ends the later capture early as well (E5 under ECO 1). In release 1.2 the buffer flush of the return cancels every capture that is still armed or running, so no ``capture_done`` comes later than the cycle after the flush, long before the next arm.
+Survivor 27 inverts lane 1's ``capture_done``. The sequencer then takes lane 1's capture as finished from the second cycle of CAPTURE and leaves the state on the done pulses of lanes 0, 2 and 3. Every window takes the symbols of one common strobe from the same marked pop, so the four pulses come in the same cycle. A lane reset reaches the windows only through its synchronized copy, which stops the common strobe of all four lanes at one core edge and returns the link to training, and the buffer flush of that return cancels every capture that is still armed or running. No window therefore ends short of the others, and no ``capture_done`` comes later than the cycle after the flush, long before the next arm. By this argument no input makes the mutant visible at the ports; it has not been proved.
 
-Two cases were added to the lane reset run for these survivors. ``capture_lane_reset`` resets lane 1 for 1 us in the middle of the first and then of the verify capture, and ``correlate_restart`` restarts the link during CORRELATE. Each checks that the return counts no training failure and clears ``DESKEW``, that the next attempt opens with a ``TRAIN_REQ`` for PAM-2 and finds withhold counts that match its frame starts, and that the link reaches data mode aligned. Both cases fail on a copy of the sequencer that counts a lane error as a failure and keeps the withhold counts on a return, and on a copy that starts every return as a fallback attempt. Both pass with either survivor in place.
+Survivor 105 holds the condition ``host_pipe == 2'b00`` of the tap transfer's ``host_issue`` at 1, so a host read of the message memory is issued again in each cycle while one is in flight and the request is held, and ``host_ack`` stays high for three cycles instead of one. The register side clears ``message_req`` at the first acknowledge, and the next memory request reaches the core only after a round trip through the bridge's synchronizers on ``clk_reg``, many core cycles later, so the late acknowledges meet no request and the repeated reads return the same word. By this argument no port shows the mutant. The unit bench of the tap transfer catches it: its host case requires one single-cycle acknowledge for each held request, and ``tests/tap_transfer/run.sh`` runs that case on a copy of the RTL with this change, which must fail.
+
+Two cases were added to the lane reset run for survivors 11 and 27. ``capture_lane_reset`` resets lane 1 for 1 us in the middle of the first and then of the verify capture, and ``correlate_restart`` restarts the link during CORRELATE. Each checks that the return counts no training failure and clears ``DESKEW``, that the next attempt opens with a ``TRAIN_REQ`` for PAM-2 and finds withhold counts that match its frame starts, and that the link reaches data mode aligned. Both cases fail on a copy of the sequencer that counts a lane error as a failure and keeps the withhold counts on a return, and on a copy that starts every return as a fallback attempt. Both pass with either survivor in place.
 
 Open items
 ----------
 
-R8 is met on the trial tree of run r3 (2.531 ns against 2.7 ns) and on the routed trees of runs route3 (2.597 ns) and clean2 (2.609 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+R8 is met on the routed tree of run clean4 (2.341 ns against 2.7 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
-The hazard that the analysis of survivor 26 showed is closed. Bench case ``capture_cut`` reaches it on release 1.1, and release 1.2 removes it (E5 under Release 1.2).
+The repeat of a short lane reset on the write side (chapter Elastic buffers, deskew and training windows, Resets) must reach ``u_wr_sync`` within a core cycle of the fall of ``read_ready``. The path runs from ``read_ready`` through the asynchronous clear of the write side, whose arcs static timing does not follow, so its delay is not timed. At the slow corner it is a few cells and one lane-local net, about 3 ns by estimate, against 8 ns.
 
-The database of release 1.1 is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Runs clean1 and clean2 built the same routed database, and run clean3 built a different one from the same commit, from scan stitching on. It passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded; setup +0.194 ns and hold +0.059 ns against +0.193 and +0.052 ns). The flow keeps the sort, so the same holds for the database of release 1.2.
+The sign-off command's bench builds the RTL without the design's assertions (``loop_latency``, ``loop_limit`` and the others), so only the unit benches and the lane-clock simulation, which compile them, check them.
+
+The database is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Of release 1.1, runs clean1 and clean2 built the same routed database and run clean3 built a different one from the same commit, from scan stitching on; it passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded). The flow keeps the sort.
 
 Release 1.2
 ===========
@@ -145,6 +149,6 @@ Release 1.2 adds a check field to back-channel responses (chapter Back channel, 
 
 The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
 
-The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the added registers among its exceptions, passed in runs eco1 (21 registers) and eco1c (10 registers, the check registered at the port). The model check of the views of release 1.2 has not run, because the ECO has not yet closed timing (runs eco1, eco1b and eco1c).
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the added registers among its exceptions, passed in runs eco1 (21 registers) and eco1c (10 registers, the check registered at the port). The model and abstract checks of the views of release 1.2 passed in run clean4.
 
-At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh`` (``make eco1-own-frozen-cases``, run in CI) requires these failures on release 1.1.
+At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh``, which requires these failures on release 1.1, runs with the ECO's scripts at commit 826c6d4 and is not part of the build or CI.

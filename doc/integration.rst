@@ -53,41 +53,47 @@ Clocks
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread at the registers on the extracted tree with derates (run clean2, ``make own-clocks-slow`` and ``own-clocks-fast``). Clock gates and SRAM clock pins are left out of the spread, because they are meant to be early. The SRAM clocks are taken 1.1 to 1.4 ns ahead of the core registers' mean at the slow corner.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread of the arrivals on the extracted tree with derates (run clean4, ``make own-clocks-slow`` and ``own-clocks-fast``), over the registers and over every leaf sink, SRAM clock pins included; clock-gate clock pins are not leaf sinks. The SRAM clocks are taken early for the read paths, so over every leaf sink the core clock misses its skew target of 0.6 ns.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
    * - Clock
-     - Registers
+     - Sinks
      - Insertion, slow (ns)
      - Skew, slow (ns)
      - Insertion, fast (ns)
      - Skew, fast (ns)
-   * - ``clk_core``
-     - 5,997
-     - 2.609
-     - 0.520
-     - 1.163
-     - 0.238
+   * - ``clk_core``, registers
+     - 6,021
+     - 2.341
+     - 0.361
+     - 1.070
+     - 0.175
+   * - ``clk_core``, every leaf sink
+     - 6,031
+     - 2.341
+     - 1.435
+     - 1.070
+     - 0.658
    * - ``clk_lane0`` to ``clk_lane3``
      - 295 each
-     - 0.932 to 0.952
-     - 0.029 to 0.040
-     - 0.413 to 0.419
-     - 0.013 to 0.025
+     - 0.935 to 0.945
+     - 0.033 to 0.036
+     - 0.413 to 0.417
+     - 0.014 to 0.024
    * - ``clk_reg``
      - 87
-     - 0.845
-     - 0.016
-     - 0.379
+     - 0.828
+     - 0.033
+     - 0.370
      - 0.018
 
 Port budgets
 ============
 
-The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.227 ns (run signoff11). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
+The budget of every port, for ``func`` and ``shift``, with the assumed drivers and loads, is given once in the chapter Interface under Ports. Each budget is counted from the mean arrival of the clock at the block's port registers, so the chip's share ends at the pin and the block's own clock insertion is not part of it. The clock arrivals at the port registers of one clock spread by at most 0.227 ns (run signoff11 of release 1.1; not measured again on release 1.2). The reset ports need no timing relation to any clock, because release is synchronized in each domain.
 
 The AFE must apply a new rotator code with the latency stated in the chapter Interface, since the lane datapath takes the rotator step out of its phase at that point.
 

@@ -3,16 +3,16 @@ tte,bench_cycles,33794
 tte,bench_msym_per_s,399.995
 tte,bench_workload_from_ns,94228
 tte,bench_workload_to_ns,270228
-tte,cell_area_um2,1.20801e+06
+tte,cell_area_um2,1.20964e+06
 tte,core_area_um2,3.3144e+06
 tte,die_area_um2,3.39546e+06
-tte,excepted_endpoints,14744
+tte,excepted_endpoints,12784
 tte,exceptions,14
-tte,hold_slack_ns,0.052312
+tte,hold_slack_ns,0.061395
 tte,max_delays_ns,6
 tte,period_ns,8
-tte,power_mw,84.0064
-tte,setup_slack_ns,0.192604
-tte,synth_cells,128447
-tte,timed_endpoints,44462
-tte,wire_length_um,4.19827e+06
+tte,power_mw,83.3508
+tte,setup_slack_ns,-0.082735
+tte,synth_cells,128558
+tte,timed_endpoints,42566
+tte,wire_length_um,4.18318e+06
