@@ -69,8 +69,8 @@ nets (1 buffer, 2 resized, 6 pin swaps, 22 nets)
 
 With ``estimate_parasitics -global_routing`` after ``global_route -start_incremental`` and the
 extracted parasitics read again over the estimates, the repair's view and the routed result agree
-within 4 ps. Commit 78f1edc puts this into every ECO round and adds the third round (``eco_3``, from
-the second sizing round, at 0.1 ns of setup margin) ahead of the final stage.
+within 4 ps on this database. Commit 78f1edc put this into every ECO round and added the third round (``eco_3``, from
+the second sizing round, at 0.1 ns of setup margin) ahead of the final stage. On the database of run clean4 the global-route estimate stopped with RSZ-0074, and commit 7f7b92e uses placement estimates instead (run clean4).
 
 Not run
 -------
