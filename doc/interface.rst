@@ -621,7 +621,7 @@ Training windows
 
 Window index k of lane N holds the k-th symbol of that lane counted from the marked pop at which the last capture started. Every lane's capture starts on the same pop, so after deskew the same index holds the same symbol time on all four lanes. Writes are acknowledged and ignored.
 
-A return to training, or to IDLE when ``CONTROL.enable`` is cleared, ends a capture that is armed or running. The windows then hold the symbols of the cut capture only below the index at which it was cut, and the words from that index on keep their earlier content. The index can differ between the lanes, because a lane that is reset can lose a symbol that the other lanes receive.
+A return to training, or to IDLE when ``CONTROL.enable`` is cleared, ends a capture that is armed or running. The windows then hold the symbols of the cut capture only below the index at which it was cut, and the words from that index on keep their earlier content. The index is the same in all four windows.
 
 .. list-table::
    :header-rows: 1

@@ -604,7 +604,8 @@ therefore fail in the blind phase.
 With the reset ``BLIND_LEN`` of 4096 the worst case at P = 41 falls from 101
 to 5 errors in 1000 and at P = 42 from 29 to 2, and with 8192 it is 0 and 1.
 The remaining errors below P = 50 are a property of the frame, not of the
-lane.
+lane. Below P = 50 the taps trained on such frames can also leave
+rare wrong decisions in data mode.
 
 Coefficient record
 ------------------
