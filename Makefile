@@ -95,7 +95,9 @@ $(eval $(call stamp,eco_sizing_2,$(BUILD_DIR)/9_eco_sizing_1.odb $(sizing_inputs
 $(eval $(call stage,eco_sizing_2,eco_sizing.tcl,9_eco_sizing_2.odb,SIZING_ROUND=2))
 $(eval $(call stamp,eco_3,$(BUILD_DIR)/9_eco_sizing_2.odb $(eco_inputs)))
 $(eval $(call stage,eco_3,eco.tcl,9_eco_3.odb,ECO_ROUND=3))
-$(eval $(call stamp,final,$(BUILD_DIR)/9_eco_3.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
+$(eval $(call stamp,eco_4,$(BUILD_DIR)/9_eco_3.odb $(eco_inputs)))
+$(eval $(call stage,eco_4,eco.tcl,9_eco_4.odb,ECO_ROUND=4))
+$(eval $(call stamp,final,$(BUILD_DIR)/9_eco_4.odb flow/setup.tcl flow/final.tcl flow/extract.tcl $(sdc_files)))
 $(eval $(call stage,final,final.tcl,final.odb))
 $(eval $(call stamp,gds,$(BUILD_DIR)/final.odb scripts/stream_gds.sh))
 $(BUILD_DIR)/final.gds: $(stamps)/gds.sha256 | $(logs)
@@ -129,7 +131,7 @@ cts: $(BUILD_DIR)/6_cts.odb
 route-global: $(BUILD_DIR)/7_route_global.odb
 	@cat $(BUILD_DIR)/reports/route_global.summary.txt
 route: $(BUILD_DIR)/8_route.odb
-eco: $(BUILD_DIR)/9_eco_3.odb
+eco: $(BUILD_DIR)/9_eco_4.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -2,9 +2,12 @@ source flow/setup.tcl
 # ECO_ROUND counts the rounds on the routed database: round 1 starts from detailed routing and round 2
 # from round 1, since new nets are repaired on estimates and a round can leave misses that only the
 # next extraction shows. Round 3 comes after the slew sizing rounds and closes what they and round 2
-# left, with a wider margin, since its result goes to sign-off.
+# left, with a wider margin, since its result goes to sign-off. Round 4 repeats round 3 on its
+# extraction when that still misses, with a margin wider again, since the miss shows that the
+# estimates of the changed nets were kinder than their routes by more than round 3's margin; when
+# round 3 meets, round 4 leaves its database as it is.
 set round $::env(ECO_ROUND)
-set source_db [dict get {1 8_route 2 9_eco_1 3 9_eco_sizing_2} $round]
+set source_db [dict get {1 8_route 2 9_eco_1 3 9_eco_sizing_2 4 9_eco_3} $round]
 set target_db 9_eco_$round
 read_db $build_dir/$source_db.odb
 read_constraints
@@ -146,7 +149,13 @@ estimate_parasitics -placement
 read_spef -corner slow $build_dir/${source_db}_slow.spef
 read_spef -corner fast $build_dir/${source_db}_fast.spef
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [expr {$round < 3 ? 0.05 : 0.1}] -sequence "sizeup,swap,buffer" -max_passes 5
+# Rounds 1 and 2 size, swap pins and rebuffer. The last misses of run clean4 sat behind an
+# sg13g2_xnor2_1, which has no larger size in the library, on about 97 fF, and its rebuffering
+# failed (RSZ-0075); rounds 3 and 4 may therefore also clone a driver and split its loads, moving the
+# loads that have slack behind a new buffer.
+set margin [dict get {1 0.05 2 0.05 3 0.1 4 0.15} $round]
+set moves [expr {$round < 3 ? "sizeup,swap,buffer" : "sizeup,swap,buffer,clone,split"}]
+repair_timing -setup -setup_margin $margin -sequence $moves -max_passes 5
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]

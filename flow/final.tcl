@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build_dir/9_eco_3.odb
+read_db $build_dir/9_eco_4.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -15,7 +15,7 @@ Release 1.2 is laid out from its sources with the same floorplan, flow and outli
 - a CRC-12 check field in bits [11:0] of every back-channel response (polynomial 0x391, initial value 0xFFF, minimum distance 6 over all 2^20 payloads, and no valid response of release 1.1 passes it). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014; `MSG_CONTROL` [24] (check_disable, reset value of the register still 0x002307D0) gives release 1.1's behaviour. All 32 `bc_rx_data` inputs are now read, and the check is registered in `rx_field_ok` beside the response register (chapter Back channel, Response check and Implementation);
 - the end of a window capture at a return to training: the buffer flush of the return cancels a capture that is armed or running (design review, E5 and E6);
 - six corrections of the RTL: a lane reset reaches the core only through a two-stage synchronizer on `clk_core`, assertion included, and the east port is enabled in data mode alone; the attempt after a failed fallback attempt is a normal one; slot 3 counts as written once its store ends, also when a return interrupts it; the rotator takes no step while the previous step's tag is pending; the loop-latency assertion waits for the loop to fill after a short core reset; and the register bridge starts no transfer while the core is in reset (chapter Interface, Release 1.1, lists what software sees);
-- ECO rounds that time the nets they change on global-route estimates with the extracted parasitics read over them, and a third timing round after the slew sizing rounds (`runs/trial12.rst`).
+- ECO rounds that time the nets they change on placement estimates with the extracted parasitics read over them, a third timing round after the slew sizing rounds and a fourth that runs only when the third still misses; these two may also clone a driver and split its loads (`runs/trial12.rst`, `runs/clean4.rst`).
 
 ECO 1, the earlier attempt to add the check field as a patch on release 1.1's routed database, did not close timing (`runs/eco1.rst`). Its patches stay in `eco/eco1/` and its scripts in `flow/eco1_*` and `scripts/eco1_*`; they run at commit `826c6d4` and are not part of the build or CI.
 
