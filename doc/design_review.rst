@@ -79,9 +79,9 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench and simulation named in the tables passes on the RTL of commit 737188d, the RTL of release 1.2, which has not changed since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean4 built the routed database of release 1.2 at commit 7f7b92e, and its sign-off run signoff14 passed the bench, the gate-level runs, equivalence, the RTL match and every layout check; setup misses at one endpoint by 0.083 ns. The Murphi runs were last made on commit fa42d48. The model has no check field: a response that fails the check is dropped, which the model's rule for a lost response covers.
+Every bench run, unit bench and simulation named in the tables passes on the RTL of commit 737188d, the RTL of release 1.2, which has not changed since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean5 built the routed database of release 1.2 with the flow of commit 7ecb8f2, and its sign-off run signoff15 passed every check of the sign-off command, the bench, the gate-level runs, equivalence, the RTL match, timing and every layout check among them (SIGNOFF PASS, 29 checks). The Murphi runs were last made on commit fa42d48. The model has no check field: a response that fails the check is dropped, which the model's rule for a lost response covers.
 
-Sign-off's mutants check on the bench of release 1.2 catches 28 of the 30 mutants of the all-modules draw, with mutants 11 and 27 surviving, in the CI runs on commits 819c148 and 0fe4b5e. In the control draw the run on 819c148 caught 19 of 20, with mutant 105 surviving; the run on 0fe4b5e, whose RTL and top-level bench are the same, set mutant 105 aside by the command's rule for changes of unused reads only and caught 20 of 20. The draw follows the RTL, so the numbers differ from those of release 1.1, where the same two mutants of the all-modules draw were 12 and 26.
+Sign-off's mutants check on the bench of release 1.2 catches 28 of the 30 mutants of the all-modules draw, with mutants 11 and 27 surviving, in the CI runs on commits 819c148 and 0fe4b5e. In the control draw the run on 819c148 caught 19 of 20, with mutant 105 surviving; the run on 0fe4b5e, whose RTL and top-level bench are the same, set mutant 105 aside by the command's rule for changes of unused reads only and caught 20 of 20. Sign-off run signoff15 on the database of release 1.2 (commit 620ea4d, the same RTL and bench) caught 28 of 30 with the same survivors and, with mutant 105 set aside and redrawn, 20 of 20 in the control draw. The draw follows the RTL, so the numbers differ from those of release 1.1, where the same two mutants of the all-modules draw were 12 and 26.
 
 Survivor 11 inverts bit 3 of the value that the sequencer loads into ``latest`` in CORRELATE, so that the bit toggles in every cycle of the state. The pass clears ``latest`` in the cycle in which it takes the correlator's ``done``, and it reads ``latest`` only in every second cycle after that, when ``half`` is 1, first for the lane comparison and then for the withhold counts and the range check. In exactly those cycles the bit has toggled back to its true value, and a return to training leaves CORRELATE without another read. By this argument no input reaches a read of the altered value. It has not been proved, since sign-off's proof does not settle the mutant in its time.
 
@@ -94,13 +94,13 @@ Two cases were added to the lane reset run for survivors 11 and 27. ``capture_la
 Open items
 ----------
 
-R8 is met on the routed tree of run clean4 (2.341 ns against 2.7 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+R8 is met on the routed tree of runs clean4 and clean5 (2.341 ns against 2.7 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
 The repeat of a short lane reset on the write side (chapter Elastic buffers, deskew and training windows, Resets) must reach ``u_wr_sync`` within a core cycle of the fall of ``read_ready``. The path runs from ``read_ready`` through the asynchronous clear of the write side, whose arcs static timing does not follow, so its delay is not timed. At the slow corner it is a few cells and one lane-local net, about 3 ns by estimate, against 8 ns.
 
 The sign-off command's bench builds the RTL without the design's assertions (``loop_latency``, ``loop_limit`` and the others), so only the unit benches and the lane-clock simulation, which compile them, check them.
 
-The database is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Of release 1.1, runs clean1 and clean2 built the same routed database and run clean3 built a different one from the same commit, from scan stitching on; it passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded). The flow keeps the sort.
+The database is not rebuilt bit for bit in every run. The scan stitching removes the old scan buffers in the order of a sort of OpenROAD object handles, which are memory addresses, so the order of the database's objects, and the results of every later stage, can change from run to run. Of release 1.1, runs clean1 and clean2 built the same routed database and run clean3 built a different one from the same commit, from scan stitching on; it passed every check of the sign-off command except the record check (14,742 excepted endpoints against 14,744 recorded). Of release 1.2, runs clean4 and clean5 gave the same slack at the start of every ECO round that both ran. The flow keeps the sort.
 
 Release 1.2
 ===========
@@ -149,6 +149,6 @@ Release 1.2 adds a check field to back-channel responses (chapter Back channel, 
 
 The review also corrected two estimates of the plan. The check adds an XOR tree and a 12-input compare of about 2 ns at the slow corner ahead of the match. The tap transfer's logic, beside which the new cells go, lies near the die centre and not at the north edge.
 
-The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the added registers among its exceptions, passed in runs eco1 (21 registers) and eco1c (10 registers, the check registered at the port). The model and abstract checks of the views of release 1.2 passed in run clean4.
+The response-code script passes on the specified code and fails on both weak codes at commit 8ed89ef. The bench cases ``nack_bit28``, ``old_format``, ``check_disabled``, ``check_layout`` and ``check_reset`` pass on the patched RTL and, except ``check_disabled``, fail on the RTL of release 1.1. The equivalence proof of the patched database before routing and the frozen check, with the added registers among its exceptions, passed in runs eco1 (21 registers) and eco1c (10 registers, the check registered at the port). The model and abstract checks of the views of release 1.2 passed in runs clean4 and clean5.
 
 At commit 1842478 the bench cases ``capture_cut`` and ``arm_reset`` and the window bench's ``cancel`` fail on the RTL of release 1.1 and pass on the patched RTL of release 1.2. On release 1.1 ``capture_cut`` first hits with the cut 565 cycles after the ACK, and ``arm_reset`` stops with no ``reg_ack`` within 400 ``clk_reg`` cycles for the read of 0x807. ``scripts/eco1_frozen_cases.sh``, which requires these failures on release 1.1, runs with the ECO's scripts at commit 826c6d4 and is not part of the build or CI.

@@ -53,7 +53,7 @@ Clocks
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread of the arrivals on the extracted tree with derates (run clean4, ``make own-clocks-slow`` and ``own-clocks-fast``), over the registers and over every leaf sink, SRAM clock pins included; clock-gate clock pins are not leaf sinks. The SRAM clocks are taken early for the read paths, so over every leaf sink the core clock misses its skew target of 0.6 ns.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread of the arrivals on the extracted tree with derates (run clean5, ``make own-clocks-slow`` and ``own-clocks-fast``), over the registers and over every leaf sink, SRAM clock pins included; clock-gate clock pins are not leaf sinks. The SRAM clocks are taken early for the read paths, so over every leaf sink the core clock misses its skew target of 0.6 ns.
 
 .. list-table::
    :header-rows: 1

@@ -373,7 +373,7 @@ The limits below are the specification's. Timing limits apply at the slow corner
    * - timing loop, buffer output to updated interpolator phase
      - 12 core cycles
 
-On the routed tree of run clean4 (slow corner, extracted, with derates) the core clock skew is 0.361 ns over the registers and 1.435 ns over every leaf sink, because the ten SRAM clock pins are taken early for the read paths (Clock trees); over every leaf sink the target is missed. The fast corner gives 0.175 ns and 0.658 ns.
+On the routed tree of run clean5 (slow corner, extracted, with derates) the core clock skew is 0.361 ns over the registers and 1.435 ns over every leaf sink, because the ten SRAM clock pins are taken early for the read paths (Clock trees); over every leaf sink the target is missed. The fast corner gives 0.175 ns and 0.658 ns.
 
 A pointer changes at most once per cycle of its source clock, and the shortest source cycle is 8.0 ns. A spread of at most 1.0 ns means that a synchronizer never sees two changes of one pointer at once, so the synchronized value is always the old or the new pointer. The 6.0 ns bound keeps the pointer latency within the synchronizer allowance of the buffer depth.
 

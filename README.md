@@ -6,7 +6,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.2 is laid out from its sources (RTL of commit `737188d`) and is **not signed off**. Run clean4 built every stage to GDS at commit `7f7b92e` (`make gds THREADS=8` in an empty build folder), and its sign-off run with `--record` (run signoff14, record in `runs/signoff.csv`) ends `SIGNOFF OPEN tte (not signed off): 28 passed; open: slack`. One endpoint misses clk_core setup at the slow corner by 0.083 ns (a clock-gate enable of an LMS gate, `_241696_/GATE`, behind an `sg13g2_xnor2_1` on about 97 fF); it stands in `signoff/pending` as `tte:slack` with the three ECO approaches that missed it, and a buffer on the xnor output is the next step. Every other check of the command passed, and every own script passed on the same database, the clock check's all-sink skew miss being accepted through its pending row. Release 1.1 (database of commit `2d45c95`, run clean2) remains the last signed-off release. The figures below come from clean4 and signoff14.
+Release 1.2 is laid out from its sources (RTL of commit `737188d`) and is **signed off**. Run clean5 built every stage to GDS with the flow of commit `7ecb8f2` (`make gds THREADS=8` in an empty build folder of a clean clone; `runs/clean5.rst`), and its sign-off run with `--record` (run signoff15, at commit `620ea4d`, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, the clock check's all-sink skew miss being accepted through its pending row. The release bars passed on the same database: run signoff16, `signoff run signoff/tte.toml --release` at commit `b3c06de`, ends `SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record check among them. One target that the command does not judge stays missed: the core clock skew over every leaf sink, SRAM clock pins included (pending, see the table and the open items). The figures below come from clean5 and signoff15. Release 1.1 (database of commit `2d45c95`, run clean2) was the previous signed-off release.
 
 ### What release 1.2 changes
 
@@ -15,7 +15,7 @@ Release 1.2 is laid out from its sources with the same floorplan, flow and outli
 - a CRC-12 check field in bits [11:0] of every back-channel response (polynomial 0x391, initial value 0xFFF, minimum distance 6 over all 2^20 payloads, and no valid response of release 1.1 passes it). A failing response is dropped and counted in `MSG_STATUS` and the new `MSG_CHECK` at 0x014; `MSG_CONTROL` [24] (check_disable, reset value of the register still 0x002307D0) gives release 1.1's behaviour. All 32 `bc_rx_data` inputs are now read, and the check is registered in `rx_field_ok` beside the response register (chapter Back channel, Response check and Implementation);
 - the end of a window capture at a return to training: the buffer flush of the return cancels a capture that is armed or running (design review, E5 and E6);
 - six corrections of the RTL: a lane reset reaches the core only through a two-stage synchronizer on `clk_core`, assertion included, and the east port is enabled in data mode alone; the attempt after a failed fallback attempt is a normal one; slot 3 counts as written once its store ends, also when a return interrupts it; the rotator takes no step while the previous step's tag is pending; the loop-latency assertion waits for the loop to fill after a short core reset; and the register bridge starts no transfer while the core is in reset (chapter Interface, Release 1.1, lists what software sees);
-- ECO rounds that time the nets they change on placement estimates with the extracted parasitics read over them, a third timing round after the slew sizing rounds and a fourth that runs only when the third still misses; these two may also clone a driver and split its loads (`runs/trial12.rst`, `runs/clean4.rst`).
+- ECO rounds that time the nets they change on placement estimates with the extracted parasitics read over them, a third timing round after the slew sizing rounds and a fourth that runs only when the third still misses. These two put a buffer beside each logic stage of a missing path whose output slew passes 0.5 ns, and may also clone a driver or split its loads (`runs/trial12.rst`, `runs/clean4.rst`, `runs/clean5.rst`).
 
 ECO 1, the earlier attempt to add the check field as a patch on release 1.1's routed database, did not close timing (`runs/eco1.rst`). Its patches stay in `eco/eco1/` and its scripts in `flow/eco1_*` and `scripts/eco1_*`; they run at commit `826c6d4` and are not part of the build or CI.
 
@@ -23,25 +23,25 @@ ECO 1, the earlier attempt to add the check field as a patch on release 1.1's ro
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | **miss**: -0.083 ns (`func`, one endpoint, pending `tte:slack`); +1.274 ns (`shift`) | signoff14 |
-| hold, fast corner, both modes | met | +0.061 ns | signoff14 |
-| core clock insertion, slow corner | 2.7 ns | 2.341 ns, margin 0.359 ns (fast 1.070 ns) | clean4, `own-clocks-slow`, `own-clocks-fast` |
-| core clock skew over the registers, slow corner | 0.6 ns | 0.361 ns (fast 0.175 ns) | clean4, `own-clocks-slow`, `own-clocks-fast` |
-| core clock skew over every leaf sink, SRAM clock pins included, clock-gate pins excluded, slow corner | 0.6 ns | **miss**: 1.435 ns (fast 0.658 ns), pending `clock-skew-all-sinks:clk_core`: the SRAM clocks are taken early for the read paths | clean4, `own-clocks-slow`, `own-clocks-fast` |
-| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.945 ns / 0.036 ns | clean4, `own-clocks-slow` |
-| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.514 ns, spread at most 0.490 ns (slow); 0.211 and 0.212 ns (fast) | clean4, `own-gray-slow`, `own-gray-fast` |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.4 mW | signoff14 |
-| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff14 |
-| utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean4, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | pass (the kit's extra DRC rules not run); LVS matches | signoff14 |
-| scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean4, `own-scan-final` |
-| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff14 bench |
-| lane-clock and four-state simulations | pass | pass | clean4, `own-laneclock`, `own-fourstate` |
-| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.7% of branches | signoff14 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught (survivors 11, 27 and 105) | signoff14 |
-| timing models against flat timing; abstract in a small top | 10 ps; every pin reached | pass | clean4, `check-model`, `check-abstract` |
-| power, workload run | no limit | 83.4 mW, of which 33.0 mW in the clock network (estimate: SRAMs from their Liberty views) | signoff14 |
-| size | about 35,000 cells | 65,196 logic cells at FFE_TAPS = 3 | signoff14 size |
+| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | +0.128 ns (`func`), +3.317 ns (`shift`) | signoff15 |
+| hold, fast corner, both modes | met | +0.061 ns | signoff15 |
+| core clock insertion, slow corner | 2.7 ns | 2.341 ns, margin 0.359 ns (fast 1.070 ns) | clean5, `own-clocks-slow`, `own-clocks-fast` |
+| core clock skew over the registers, slow corner | 0.6 ns | 0.361 ns (fast 0.175 ns) | clean5, `own-clocks-slow`, `own-clocks-fast` |
+| core clock skew over every leaf sink, SRAM clock pins included, clock-gate pins excluded, slow corner | 0.6 ns | **miss**: 1.435 ns (fast 0.658 ns), pending `clock-skew-all-sinks:clk_core`: the SRAM clocks are taken early for the read paths | clean5, `own-clocks-slow`, `own-clocks-fast` |
+| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.945 ns / 0.036 ns | clean5, `own-clocks-slow` |
+| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.514 ns, spread at most 0.490 ns (slow); 0.211 and 0.212 ns (fast) | clean5, `own-gray-slow`, `own-gray-fast` |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.4 mW | signoff15 |
+| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff15 |
+| utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean5, `own-utilization` |
+| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules not run on release 1.2 | signoff15 |
+| scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean5, `own-scan-final` |
+| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff15 bench |
+| lane-clock and four-state simulations | pass | pass | clean5, `own-laneclock`, `own-fourstate` |
+| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.7% of branches | signoff15 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 (survivors 11 and 27) and 20 of 20 caught; control mutant 105 set aside by the command's rule and redrawn | signoff15 |
+| timing models against flat timing; abstract in a small top | 10 ps; every pin reached | pass | clean5, `check-model`, `check-abstract` |
+| power, workload run | no limit | 83.4 mW, of which 33.0 mW in the clock network (estimate: SRAMs from their Liberty views) | signoff15 |
+| size | about 35,000 cells | 65,196 logic cells at FFE_TAPS = 3 | signoff15 size |
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
@@ -50,7 +50,8 @@ The size is about 1.9 times the planned 35,000 cells because a lane datapath mea
 - Core clock skew over every leaf sink: the ten SRAM clock pins hang on buffers that lead the register mean by 1.0 to 1.6 ns for the read margin of the two-port macros (specification, SRAM read margin and Clock trees), so the spread over all sinks misses 0.6 ns while the spread over the registers meets it. It stands in `signoff/pending` under `clock-skew-all-sinks:clk_core` with the figures of the table; the useful skew itself is timed by sign-off.
 - The repeat of a short lane reset on the write side must reach the write-pointer synchronizer within a core cycle of the fall of `read_ready` (chapter Elastic buffers, deskew and training windows, Resets). The path runs through the write side's asynchronous clear, whose arcs static timing does not follow, so its delay is an estimate (about 3 ns at the slow corner against 8 ns) and is not timed.
 - The sign-off command's bench compiles the RTL without the design's assertions; only the unit benches and the lane-clock simulation check them.
-- Mutants 11 and 27 of the all-modules draw and 105 of the control draw survive the top-level bench (design review, Status, gives why none shows at the ports). Directed cases were added for all three; the unit bench of the tap transfer catches 105.
+- Mutants 11 and 27 of the all-modules draw survive the top-level bench, and so does 105 of the control draw whenever the command draws it (signoff15 set it aside by its rule for changes of unused reads and redrew); the design review, Status, gives why none shows at the ports. Directed cases were added for all three; the unit bench of the tap transfer catches 105.
+- In an ECO round that buffers a slow stage, the driver's net keeps its name and its extracted wire is read over the estimate, so the repair that follows judges that path too harshly (run clean5: -0.323 ns seen, +0.448 ns routed). The result is judged on the next extraction, and sign-off times the routed wires.
 - The deskew of line skews near 20 symbols is covered only by the unit benches, and training at P = 41 to 47 needs `BLIND_LEN` of at least 4096, which the register does not enforce.
 - A rebuild is not always bit for bit: scan stitching removes the old scan buffers in the order of a sort of object handles, so later stages can differ from run to run (design review, Open items).
 - The kit's extra DRC rules, which the sign-off configuration leaves out at this size, have not run on the database of release 1.2.
