@@ -63,3 +63,9 @@ views). IR drop 0.15% (1.77 mV) on VDD and 0.11% on VSS. Utilization 52.7%, 65,1
 7,288 scan flops in 16 chains. Coverage 99.2% of lines and 96.7% of branches. Mutants 28 of 30
 (survivors 11 and 27) and 20 of 20 in the control draw, where mutant 105 was set aside by the
 command's rule and redrawn.
+
+The kit's extra DRC rules, which the sign-off configuration leaves out above 10,000 cells, ran on the
+final GDS (``make drc-full``, the command's drc check alone with them switched on): pass, no marker
+in any deck, 2,321 s. The release bars passed on the same database in run signoff16 (``signoff run
+signoff/tte.toml --release`` at commit b3c06de): ``SIGNOFF PASS tte: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, the record check among them.

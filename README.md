@@ -33,7 +33,7 @@ ECO 1, the earlier attempt to add the check field as a patch on release 1.1's ro
 | static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.4 mW | signoff15 |
 | die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff15 |
 | utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean5, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules not run on release 1.2 | signoff15 |
+| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules pass too, with no marker | signoff15; `make drc-full` on clean5 (2,321 s) |
 | scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean5, `own-scan-final` |
 | throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff15 bench |
 | lane-clock and four-state simulations | pass | pass | clean5, `own-laneclock`, `own-fourstate` |
@@ -54,7 +54,6 @@ The size is about 1.9 times the planned 35,000 cells because a lane datapath mea
 - In an ECO round that buffers a slow stage, the driver's net keeps its name and its extracted wire is read over the estimate, so the repair that follows judges that path too harshly (run clean5: -0.323 ns seen, +0.448 ns routed). The result is judged on the next extraction, and sign-off times the routed wires.
 - The deskew of line skews near 20 symbols is covered only by the unit benches, and training at P = 41 to 47 needs `BLIND_LEN` of at least 4096, which the register does not enforce.
 - A rebuild is not always bit for bit: scan stitching removes the old scan buffers in the order of a sort of object handles, so later stages can differ from run to run (design review, Open items).
-- The kit's extra DRC rules, which the sign-off configuration leaves out at this size, have not run on the database of release 1.2.
 - Memory figures rest on the SRAMs' Liberty views, so power and IR drop are estimates in that respect.
 - The locked limits plan 70,000 cells where the requirements say about 35,000; see the size row.
 
