@@ -278,7 +278,68 @@ foreach iterm $macro_clock_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 estimate_parasitics -placement
+
 repair_clock_nets
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
+# sram clock legs
+# The core clock's skew target of 0.6 ns holds over every leaf sink, SRAM clock pins included, and the
+# registers alone spread by about 0.36 ns at the slow corner, so a macro clock may lead the register
+# mean by no more than about 0.4 ns. Taken 0.3 ns early, the two-port read path keeps 0.76 ns before
+# its wire and the derate of its unshared clock branch (specification, SRAM read margin). Each macro's
+# clock pins therefore get a leg of delay cells from their tap, placed beside the pins, one cell at a
+# time, until the pins lead the mean by at most 0.2 ns at the slow corner on placement estimates, and
+# never lag it. The legs are built after the clock nets are repaired, since a buffer on a long tap
+# wire moves the pins' arrival, and the lead grew by up to 0.13 ns from here to global routing.
+set leg_lead_min 0.0
+set leg_lead_max 0.2
+set leg_lead_target 0.15
+set legs 0
+set core_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend core_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+foreach macro [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
+  set first [lindex $pins 0]
+  set sta_pin [get_pins [$macro getName]/[[$first getMTerm] getName]]
+  lassign [$first getAvgXY] ok pin_x pin_y
+  set stages {}
+  while 1 {
+    set lead [expr {$core_mean - [get_property $sta_pin arrival_max_rise]}]
+    if {$lead <= $leg_lead_max} break
+    if {[llength $stages] >= 6} {
+      error "the clock leg of [$macro getName] still leads the register mean by $lead ns after six cells"
+    }
+    set master [expr {$lead - $leg_lead_target > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set name sram_clock_leg_$legs
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] [expr {$pin_y - 5 * $dbu}]
+    $cell setPlacementStatus PLACED
+    set input [$first getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    lappend stages $master
+    incr legs
+    estimate_parasitics -placement
+  }
+  if {$lead < $leg_lead_min} {
+    error "the clock leg of [$macro getName] leaves it $lead ns ahead of the register mean, under $leg_lead_min ns"
+  }
+  puts [format "%s: leg of %s, clock pins %.3f ns ahead of the register mean" [$macro getName] \
+    [expr {[llength $stages] ? [join $stages ", "] : "no cell"}] $lead]
+}
 join_fences
 detailed_placement
 estimate_parasitics -placement

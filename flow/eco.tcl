@@ -161,7 +161,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # loads that have slack behind a new buffer.
 set margin [dict get {1 0.05 2 0.05 3 0.1 4 0.15} $round]
 set moves [expr {$round < 3 ? "sizeup,swap,buffer" : "sizeup,swap,buffer,clone,split"}]
-repair_timing -setup -setup_margin $margin -sequence $moves -max_passes 5
+# The rebuffer move builds its tree from the net's stored global route, and it stopped the round with
+# RSZ-0074 on a net whose guides miss a pin; the round then repairs again without rebuffering.
+if {[catch {repair_timing -setup -setup_margin $margin -sequence $moves -max_passes 5} message]} {
+  puts "setup repair stopped ($message); repaired again without rebuffering"
+  repair_timing -setup -setup_margin $margin -sequence [string map {,buffer {}} $moves] -max_passes 5
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 set after [net_pins]
