@@ -79,7 +79,7 @@ Bench runs are named by their ``+test=`` list. The deskew runs differ in frame p
 Status
 ======
 
-Every bench run, unit bench and simulation named in the tables passes on the RTL of commit 737188d, the RTL of release 1.2, which has not changed since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean5 built the routed database of release 1.2 with the flow of commit 7ecb8f2, and its sign-off run signoff15 passed every check of the sign-off command, the bench, the gate-level runs, equivalence, the RTL match, timing and every layout check among them (SIGNOFF PASS, 29 checks). The Murphi runs were last made on commit fa42d48. The model has no check field: a response that fails the check is dropped, which the model's rule for a lost response covers.
+Every bench run, unit bench and simulation named in the tables passes on the RTL of commit 737188d, the RTL of release 1.2, which has not changed since. The bench runs, the unit benches and the lane-clock and four-state simulations run in CI. Run clean5 built the routed database of release 1.2 with the flow of commit 7ecb8f2, and its sign-off run signoff15 passed every check of the sign-off command, the bench, the gate-level runs, equivalence, the RTL match, timing and every layout check among them (SIGNOFF PASS, 29 checks). Run clean6 laid out the same RTL again as release 1.3, with clock legs that keep the SRAM clocks within the core skew target, and its sign-off run signoff17 passed in the same way. The Murphi runs were last made on commit fa42d48. The model has no check field: a response that fails the check is dropped, which the model's rule for a lost response covers.
 
 Sign-off's mutants check on the bench of release 1.2 catches 28 of the 30 mutants of the all-modules draw, with mutants 11 and 27 surviving, in the CI runs on commits 819c148 and 0fe4b5e. In the control draw the run on 819c148 caught 19 of 20, with mutant 105 surviving; the run on 0fe4b5e, whose RTL and top-level bench are the same, set mutant 105 aside by the command's rule for changes of unused reads only and caught 20 of 20. Sign-off run signoff15 on the database of release 1.2 (commit 620ea4d, the same RTL and bench) caught 28 of 30 with the same survivors and, with mutant 105 set aside and redrawn, 20 of 20 in the control draw. The draw follows the RTL, so the numbers differ from those of release 1.1, where the same two mutants of the all-modules draw were 12 and 26.
 
@@ -94,7 +94,7 @@ Two cases were added to the lane reset run for survivors 11 and 27. ``capture_la
 Open items
 ----------
 
-R8 is met on the routed tree of runs clean4 and clean5 (2.341 ns against 2.7 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
+R8 is met on the routed trees of runs clean5 and clean6 (2.341 and 2.331 ns against 2.7 ns). For S1 the top-level bench reaches line skews of about 18 symbols, so the deskew of offsets up to 20 at P = 41 is covered only by the sequencer and correlator unit benches. Training at P = 41 to 47 depends on ``BLIND_LEN`` being at least 4096, which the register does not enforce.
 
 The repeat of a short lane reset on the write side (chapter Elastic buffers, deskew and training windows, Resets) must reach ``u_wr_sync`` within a core cycle of the fall of ``read_ready``. The path runs from ``read_ready`` through the asynchronous clear of the write side, whose arcs static timing does not follow, so its delay is not timed. At the slow corner it is a few cells and one lane-local net, about 3 ns by estimate, against 8 ns.
 

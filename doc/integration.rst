@@ -53,7 +53,7 @@ Clocks
 
 The core clock comes from the receive PLL and enters at the south edge beside the keep-out. Each lane clock comes from the AFE phase rotator of its lane and enters in the middle of its lane group on the west edge. The register clock enters in the south pin segment. The six clocks are asynchronous to each other, and no port runs on a generated or divided clock.
 
-The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread of the arrivals on the extracted tree with derates (run clean5, ``make own-clocks-slow`` and ``own-clocks-fast``), over the registers and over every leaf sink, SRAM clock pins included; clock-gate clock pins are not leaf sinks. The SRAM clocks are taken early for the read paths, so over every leaf sink the core clock misses its skew target of 0.6 ns.
+The insertion delay inside the block is contained in the delivered timing model, so the chip balances its own clock to the decoder and to the AFE against the model and not against the pin. Its limit is given in the specification's targets. The table gives the latest arrival and the spread of the arrivals on the extracted tree with derates (run clean6, ``make own-clocks-slow`` and ``own-clocks-fast``), over the registers and over every leaf sink, SRAM clock pins included; clock-gate clock pins are not leaf sinks. The SRAM clocks are taken 0.10 to 0.36 ns early for the read paths, within the core skew target of 0.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -67,25 +67,25 @@ The insertion delay inside the block is contained in the delivered timing model,
      - Skew, fast (ns)
    * - ``clk_core``, registers
      - 6,021
-     - 2.341
-     - 0.361
-     - 1.070
-     - 0.175
+     - 2.331
+     - 0.350
+     - 1.073
+     - 0.176
    * - ``clk_core``, every leaf sink
      - 6,031
-     - 2.341
-     - 1.435
-     - 1.070
-     - 0.658
+     - 2.331
+     - 0.523
+     - 1.073
+     - 0.276
    * - ``clk_lane0`` to ``clk_lane3``
      - 295 each
-     - 0.935 to 0.945
-     - 0.033 to 0.036
-     - 0.413 to 0.417
-     - 0.014 to 0.024
+     - 0.937 to 0.946
+     - 0.032 to 0.036
+     - 0.412 to 0.417
+     - 0.014 to 0.021
    * - ``clk_reg``
      - 87
-     - 0.828
+     - 0.829
      - 0.033
      - 0.370
      - 0.018

@@ -257,7 +257,7 @@ The read path of the two-port macro is the tightest register-to-register path of
 
 The margin of 0.46 ns must also cover the wire from the pin to the register and the derate on the part of the clock path that the macro and the register do not share, which costs 0.05 ns for each nanosecond of unshared branch. The macro clocks are therefore taken early on the tree. The macro's inputs can afford this, because their setup requirement at the slow corner is negative (about -0.6 ns on address and data) and an early macro clock also eases their hold requirement of about 0.85 ns. The one-port macro's clock-to-output delay is 5.13 ns at the slow corner, so its read path keeps about 2.0 ns of margin without useful skew.
 
-The trial clock tree of run r2 hangs the ten macro clock pins on tree buffers that lead the core register mean by 0.94 to 1.25 ns. The window read paths then have 0.88 to 1.26 ns of slack and the two one-port memories 2.25 and 2.41 ns, with placement parasitics and no routing.
+The trial clock tree of run r2 hangs the ten macro clock pins on tree buffers that lead the core register mean by 0.94 to 1.25 ns. The window read paths then have 0.88 to 1.26 ns of slack and the two one-port memories 2.25 and 2.41 ns, with placement parasitics and no routing. That lead breaks the core skew target over every leaf sink, so a leg of delay cells beside each macro now brings its clock pins to at most 0.2 ns ahead on placement estimates (Clock trees, Core clock). On the routed tree of run clean6 they lead by 0.10 to 0.36 ns, and the window read paths have 0.288 to 0.516 ns of slack and the one-port memories 1.157 and 1.472 ns at the slow corner.
 
 If routed timing at the slow corner still fails the two-port read path, the window read becomes a two-cycle path. The window then starts a read at most every other cycle and uses the read register one cycle later, so the read latency becomes three cycles. The macro holds its output between reads, so the register is correct in the second cycle after the read. The path from the macro's ``B_CLK`` to the read register then carries a multicycle exception of 2 for setup and 1 for hold, and an assertion in ``tte_sram_2p512x32`` checks that a read never follows a read in the next cycle. Window reads are not throughput critical, so only the correlation time grows.
 
@@ -373,7 +373,7 @@ The limits below are the specification's. Timing limits apply at the slow corner
    * - timing loop, buffer output to updated interpolator phase
      - 12 core cycles
 
-On the routed tree of run clean5 (slow corner, extracted, with derates) the core clock skew is 0.361 ns over the registers and 1.435 ns over every leaf sink, because the ten SRAM clock pins are taken early for the read paths (Clock trees); over every leaf sink the target is missed. The fast corner gives 0.175 ns and 0.658 ns.
+On the routed tree of run clean6 (slow corner, extracted, with derates) the core clock skew is 0.350 ns over the registers and 0.523 ns over every leaf sink, SRAM clock pins included, which their clock legs leave 0.10 to 0.36 ns ahead of the register mean (Clock trees). The fast corner gives 0.176 ns and 0.276 ns.
 
 A pointer changes at most once per cycle of its source clock, and the shortest source cycle is 8.0 ns. A spread of at most 1.0 ns means that a synchronizer never sees two changes of one pointer at once, so the synchronized value is always the old or the new pointer. The 6.0 ns bound keeps the pointer latency within the synchronizer allowance of the buffer depth.
 
@@ -546,7 +546,7 @@ Clock trees
 Core clock
 ----------
 
-The core clock enters at the south edge in the gap beside the keep-out. A trunk of three ``sg13g2_buf_16`` stages, 600 um apart, carries it north to just above the halo of the south macro row, east along that row and north to the centre of the core clock sinks, where the tree starts at the net ``clk_core_tap``. The trunk nets are routed on Metal4 and Metal5 with double width and double spacing, and the tree builder leaves them alone. The ten SRAM clock pins are taken off the tree and hung on the trunk or tree buffer that leads the register mean by 1.0 to 1.6 ns, which gives the useful skew of the SRAM read paths.
+The core clock enters at the south edge in the gap beside the keep-out. A trunk of three ``sg13g2_buf_16`` stages, 600 um apart, carries it north to just above the halo of the south macro row, east along that row and north to the centre of the core clock sinks, where the tree starts at the net ``clk_core_tap``. The trunk nets are routed on Metal4 and Metal5 with double width and double spacing, and the tree builder leaves them alone. The ten SRAM clock pins are taken off the tree and hung on the trunk or tree buffer that leads the register mean by 1.0 to 1.6 ns. Beside each macro a leg of one ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_2`` stages, added one at a time, then brings its clock pins to between 0 and 0.2 ns ahead of the register mean on placement estimates. The read paths keep a little useful skew, and the core clock keeps its skew target over every leaf sink, SRAM clock pins included.
 
 The insertion budget is the tightest clock target. With the ``bc_`` registers at the north centre and the ``dec_`` registers at the east centre, the farthest core register was planned at about 2.4 mm of routing from the pin, while a register in the northeast corner would be 3.1 mm away. The planning rate for a buffered trunk at the slow corner with derates is about 0.5 ns a millimetre, so the route costs about 1.2 ns at 2.4 mm and 1.55 ns at 3.1 mm. That leaves 1.5 ns and 1.15 ns of the 2.7 ns for the branches and leaf buffers, and the second is too little to rely on without a measurement. Insertion is therefore measured with derates at the slow corner on a trial tree (``scripts/clock_latency.tcl``, at both corners).
 

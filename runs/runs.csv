@@ -27,3 +27,4 @@ eco1c,2026-12-21,de92511,repair round 2 (closing round stopped; no sign-off),-1.
 eco1d,2026-12-21,69784d6,final and GDS (flow report; no sign-off run),-0.543,-0.591,4.291,0,3.937,0,4.223,0,4.426,0,8.437,0,0.052,0,not run,not measured,not measured
 clean4,2026-12-22,7f7b92e,final and GDS (signoff14: SIGNOFF OPEN; open: slack),-0.083,-0.083,4.214,0,3.962,0,4.189,0,4.289,0,8.892,0,0.061,0,0,1209641,52.7
 clean5,2026-12-22,7ecb8f2,final and GDS (signoff15: SIGNOFF PASS; signoff16 --release: SIGNOFF PASS),0.128,0,4.214,0,3.962,0,4.189,0,4.289,0,8.892,0,0.061,0,0,1209662,52.7
+clean6,2026-12-23,818e244,final and GDS (signoff17: SIGNOFF PASS),0.164,0,4.219,0,3.962,0,4.221,0,4.218,0,8.874,0,0.069,0,0,1215550,52.7

@@ -6,7 +6,16 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.2 is laid out from its sources (RTL of commit `737188d`) and is **signed off**. Run clean5 built every stage to GDS with the flow of commit `7ecb8f2` (`make gds THREADS=8` in an empty build folder of a clean clone; `runs/clean5.rst`), and its sign-off run with `--record` (run signoff15, at commit `620ea4d`, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, the clock check's all-sink skew miss being accepted through its pending row. The release bars passed on the same database: run signoff16, `signoff run signoff/tte.toml --release` at commit `b3c06de`, ends `SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record check among them. One target that the command does not judge stays missed: the core clock skew over every leaf sink, SRAM clock pins included (pending, see the table and the open items). The figures below come from clean5 and signoff15. Release 1.1 (database of commit `2d45c95`, run clean2) was the previous signed-off release.
+Release 1.3 is **signed off**, and of the targets below it misses only the planned size (see the size row). It is the RTL of release 1.2 (commit `737188d`) laid out again with clock legs that keep the SRAM clock pins within the core clock's skew target. Run clean6 built it to GDS with the flow of commit `818e244` (`runs/clean6.rst`), and its sign-off run with `--record` (run signoff17, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, and `signoff/pending` lists nothing. The figures below come from clean6 and signoff17. Not run on release 1.3: the release bars (`--release`) and the kit's extra DRC rules, both of which passed on release 1.2.
+
+Release 1.2 (tag `v1.2`, run clean5 with the flow of commit `7ecb8f2`, sign-off runs signoff15 and signoff16 with the release bars) is signed off too, with one target missed: its SRAM clocks lead the register mean by 1.0 to 1.6 ns, so the core clock skew over every leaf sink was 1.435 ns against 0.6 ns (`runs/clean5.rst`).
+
+### What release 1.3 changes
+
+- Beside each SRAM a leg of one `sg13g2_dlygate4sd3_1` and `sg13g2_buf_2` stages between its tree tap and its clock pins, built after the clock nets are repaired, brings the pins to at most 0.2 ns ahead of the register mean on placement estimates (specification, Clock trees and SRAM read margin). Routed, they lead by 0.10 to 0.36 ns, the core clock skew over every leaf sink is 0.523 ns, and the window read paths keep 0.288 ns of slack or more.
+- The ECO rounds' setup repair, when the rebuffer move stops on a net whose stored guides miss a pin (RSZ-0074), repairs again without rebuffering; run clean6 met this in `eco_2`.
+
+The RTL, floorplan, outline, pins and views' format are those of release 1.2, so software and the chip top see no change; a chip top re-times against the new timing models.
 
 ### What release 1.2 changes
 
@@ -23,34 +32,34 @@ ECO 1, the earlier attempt to add the check field as a patch on release 1.1's ro
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | +0.128 ns (`func`), +3.317 ns (`shift`) | signoff15 |
-| hold, fast corner, both modes | met | +0.061 ns | signoff15 |
-| core clock insertion, slow corner | 2.7 ns | 2.341 ns, margin 0.359 ns (fast 1.070 ns) | clean5, `own-clocks-slow`, `own-clocks-fast` |
-| core clock skew over the registers, slow corner | 0.6 ns | 0.361 ns (fast 0.175 ns) | clean5, `own-clocks-slow`, `own-clocks-fast` |
-| core clock skew over every leaf sink, SRAM clock pins included, clock-gate pins excluded, slow corner | 0.6 ns | **miss**: 1.435 ns (fast 0.658 ns), pending `clock-skew-all-sinks:clk_core`: the SRAM clocks are taken early for the read paths | clean5, `own-clocks-slow`, `own-clocks-fast` |
-| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.945 ns / 0.036 ns | clean5, `own-clocks-slow` |
-| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.514 ns, spread at most 0.490 ns (slow); 0.211 and 0.212 ns (fast) | clean5, `own-gray-slow`, `own-gray-fast` |
-| static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.4 mW | signoff15 |
-| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff15 |
-| utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean5, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules pass too, with no marker | signoff15; `make drc-full` on clean5 (2,321 s) |
-| scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean5, `own-scan-final` |
-| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff15 bench |
-| lane-clock and four-state simulations | pass | pass | clean5, `own-laneclock`, `own-fourstate` |
-| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.7% of branches | signoff15 |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 (survivors 11 and 27) and 20 of 20 caught; control mutant 105 set aside by the command's rule and redrawn | signoff15 |
-| timing models against flat timing; abstract in a small top | 10 ps; every pin reached | pass | clean5, `check-model`, `check-abstract` |
-| power, workload run | no limit | 83.4 mW, of which 33.0 mW in the clock network (estimate: SRAMs from their Liberty views) | signoff15 |
-| size | about 35,000 cells | 65,196 logic cells at FFE_TAPS = 3 | signoff15 size |
+| setup, slow corner, 5% OCV, extracted, `func` and `shift` | met | +0.164 ns (`func`), +3.295 ns (`shift`) | signoff17 |
+| hold, fast corner, both modes | met | +0.069 ns | signoff17 |
+| core clock insertion, slow corner | 2.7 ns | 2.331 ns, margin 0.369 ns (fast 1.073 ns) | clean6, `own-clocks-slow`, `own-clocks-fast` |
+| core clock skew over the registers, slow corner | 0.6 ns | 0.350 ns (fast 0.176 ns) | clean6, `own-clocks-slow`, `own-clocks-fast` |
+| core clock skew over every leaf sink, SRAM clock pins included, clock-gate pins excluded, slow corner | 0.6 ns | 0.523 ns (fast 0.276 ns) | clean6, `own-clocks-slow`, `own-clocks-fast` |
+| lane clock insertion / skew, slow corner | 2.7 ns / 0.5 ns | at most 0.946 ns / 0.036 ns | clean6, `own-clocks-slow` |
+| Gray pointer buses, both corners | spread 1.0 ns, launch to capture 6.0 ns | launch to capture at most 0.498 ns, spread at most 0.498 ns (slow); 0.206 and 0.214 ns (fast) | clean6, `own-gray-slow`, `own-gray-fast` |
+| static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.5 mW | signoff17 |
+| die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff17 |
+| utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean6, `own-utilization` |
+| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules not run on release 1.3 (they passed on release 1.2, `make drc-full` on clean5) | signoff17 |
+| scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean6, `own-scan-final` |
+| throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff17 bench |
+| lane-clock and four-state simulations | pass | pass | clean6, `own-laneclock`, `own-fourstate` |
+| RTL coverage of the bench | 90% of lines and branches | 99.2% of lines, 96.7% of branches | signoff17 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 (survivors 11 and 27) and 20 of 20 caught; control mutant 105 set aside by the command's rule and redrawn | signoff17 |
+| timing models against flat timing; abstract in a small top | 10 ps; every pin reached | pass | clean6, `check-model`, `check-abstract` |
+| power, workload run | no limit | 83.5 mW, of which 33.1 mW in the clock network (estimate: SRAMs from their Liberty views) | signoff17 |
+| size | about 35,000 cells | 65,196 logic cells at FFE_TAPS = 3 | signoff17 size |
 
 The size is about 1.9 times the planned 35,000 cells because a lane datapath measures about 14,000 cells against the 6,400 planned. FFE_TAPS, the sizing parameter, is set to 3, the value nearest the plan, and nothing was added or removed to meet a count.
 
 ### Open items and known weaknesses
 
-- Core clock skew over every leaf sink: the ten SRAM clock pins hang on buffers that lead the register mean by 1.0 to 1.6 ns for the read margin of the two-port macros (specification, SRAM read margin and Clock trees), so the spread over all sinks misses 0.6 ns while the spread over the registers meets it. It stands in `signoff/pending` under `clock-skew-all-sinks:clk_core` with the figures of the table; the useful skew itself is timed by sign-off.
+- The SRAM clock legs hold one delay cell each, whose delay scales between the corners unlike the tree's buffers; the legs are sized at the slow corner, and the fast corner's skew over every leaf sink is 0.276 ns.
 - The repeat of a short lane reset on the write side must reach the write-pointer synchronizer within a core cycle of the fall of `read_ready` (chapter Elastic buffers, deskew and training windows, Resets). The path runs through the write side's asynchronous clear, whose arcs static timing does not follow, so its delay is an estimate (about 3 ns at the slow corner against 8 ns) and is not timed.
 - The sign-off command's bench compiles the RTL without the design's assertions; only the unit benches and the lane-clock simulation check them.
-- Mutants 11 and 27 of the all-modules draw survive the top-level bench, and so does 105 of the control draw whenever the command draws it (signoff15 set it aside by its rule for changes of unused reads and redrew); the design review, Status, gives why none shows at the ports. Directed cases were added for all three; the unit bench of the tap transfer catches 105.
+- Mutants 11 and 27 of the all-modules draw survive the top-level bench, and so does 105 of the control draw whenever the command draws it (signoff15 and signoff17 set it aside by its rule for changes of unused reads and redrew); the design review, Status, gives why none shows at the ports. Directed cases were added for all three; the unit bench of the tap transfer catches 105.
 - In an ECO round that buffers a slow stage, the driver's net keeps its name and its extracted wire is read over the estimate, so the repair that follows judges that path too harshly (run clean5: -0.323 ns seen, +0.448 ns routed). The result is judged on the next extraction, and sign-off times the routed wires.
 - The deskew of line skews near 20 symbols is covered only by the unit benches, and training at P = 41 to 47 needs `BLIND_LEN` of at least 4096, which the register does not enforce.
 - A rebuild is not always bit for bit: scan stitching removes the old scan buffers in the order of a sort of object handles, so later stages can differ from run to run (design review, Open items).
