@@ -59,5 +59,9 @@ mV) on VDD and 0.11% on VSS. Cell area 1,215,550 um2, 65,196 logic cells, 7,288 
 Coverage 99.2% of lines and 96.7% of branches. Mutants 28 of 30 (survivors 11 and 27) and 20 of 20
 in the control draw, where mutant 105 was set aside by the command's rule and redrawn.
 
-Not run on this database: the release bars (``--release``), the kit's extra DRC rules and a
-``make signoff`` in one piece.
+The release bars passed on the same database in run signoff18 (``signoff run signoff/tte.toml
+--release`` with the record of signoff17): ``SIGNOFF PASS tte: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``, the record check among them.
+
+Not run on this database: the kit's extra DRC rules (a run was started and had not ended when the
+record was written) and a ``make signoff`` in one piece.

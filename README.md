@@ -6,7 +6,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.3 is **signed off**, and of the targets below it misses only the planned size (see the size row). It is the RTL of release 1.2 (commit `737188d`) laid out again with clock legs that keep the SRAM clock pins within the core clock's skew target. Run clean6 built it to GDS with the flow of commit `818e244` (`runs/clean6.rst`), and its sign-off run with `--record` (run signoff17, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, and `signoff/pending` lists nothing. The figures below come from clean6 and signoff17. Not run on release 1.3: the release bars (`--release`) and the kit's extra DRC rules, both of which passed on release 1.2.
+Release 1.3 is **signed off**, and of the targets below it misses only the planned size (see the size row). It is the RTL of release 1.2 (commit `737188d`) laid out again with clock legs that keep the SRAM clock pins within the core clock's skew target. Run clean6 built it to GDS with the flow of commit `818e244` (`runs/clean6.rst`), and its sign-off run with `--record` (run signoff17, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, and `signoff/pending` lists nothing. The figures below come from clean6 and signoff17. The release bars passed on the same database: run signoff18, `signoff run signoff/tte.toml --release` with the record of signoff17, ends `SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record check among them. Not run on release 1.3: the kit's extra DRC rules, which passed on release 1.2.
 
 Release 1.2 (tag `v1.2`, run clean5 with the flow of commit `7ecb8f2`, sign-off runs signoff15 and signoff16 with the release bars) is signed off too, with one target missed: its SRAM clocks lead the register mean by 1.0 to 1.6 ns, so the core clock skew over every leaf sink was 1.435 ns against 0.6 ns (`runs/clean5.rst`).
 
@@ -15,7 +15,7 @@ Release 1.2 (tag `v1.2`, run clean5 with the flow of commit `7ecb8f2`, sign-off 
 - Beside each SRAM a leg of one `sg13g2_dlygate4sd3_1` and `sg13g2_buf_2` stages between its tree tap and its clock pins, built after the clock nets are repaired, brings the pins to at most 0.2 ns ahead of the register mean on placement estimates (specification, Clock trees and SRAM read margin). Routed, they lead by 0.10 to 0.36 ns, the core clock skew over every leaf sink is 0.523 ns, and the window read paths keep 0.288 ns of slack or more.
 - The ECO rounds' setup repair, when the rebuffer move stops on a net whose stored guides miss a pin (RSZ-0074), repairs again without rebuffering; run clean6 met this in `eco_2`.
 
-The RTL, floorplan, outline, pins and views' format are those of release 1.2, so software and the chip top see no change; a chip top re-times against the new timing models.
+The RTL, floorplan, outline and pins are those of release 1.2, so software sees no change; a chip top times the block again against the views of release 1.3.
 
 ### What release 1.2 changes
 
