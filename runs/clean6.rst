@@ -63,5 +63,5 @@ The release bars passed on the same database in run signoff18 (``signoff run sig
 --release`` with the record of signoff17): ``SIGNOFF PASS tte: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, the record check among them.
 
-Not run on this database: the kit's extra DRC rules (a run was started and had not ended when the
-record was written) and a ``make signoff`` in one piece.
+The kit's extra DRC rules ran on the final GDS (``make drc-full``): pass, no marker in any deck,
+1,983 s. Not run on this database: a ``make signoff`` in one piece.

@@ -6,7 +6,7 @@ Jatropha-TTE is the timing-recovery and start-up training engine of a four-pair 
 
 ## Status
 
-Release 1.3 is **signed off**, and of the targets below it misses only the planned size (see the size row). It is the RTL of release 1.2 (commit `737188d`) laid out again with clock legs that keep the SRAM clock pins within the core clock's skew target. Run clean6 built it to GDS with the flow of commit `818e244` (`runs/clean6.rst`), and its sign-off run with `--record` (run signoff17, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, and `signoff/pending` lists nothing. The figures below come from clean6 and signoff17. The release bars passed on the same database: run signoff18, `signoff run signoff/tte.toml --release` with the record of signoff17, ends `SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record check among them. Not run on release 1.3: the kit's extra DRC rules, which passed on release 1.2.
+Release 1.3 is **signed off**, and of the targets below it misses only the planned size (see the size row). It is the RTL of release 1.2 (commit `737188d`) laid out again with clock legs that keep the SRAM clock pins within the core clock's skew target. Run clean6 built it to GDS with the flow of commit `818e244` (`runs/clean6.rst`), and its sign-off run with `--record` (run signoff17, record in `runs/signoff.csv`) ends `SIGNOFF PASS tte: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. Every own script passed on the same database, and `signoff/pending` lists nothing. The figures below come from clean6 and signoff17. The release bars passed on the same database: run signoff18, `signoff run signoff/tte.toml --release` with the record of signoff17, ends `SIGNOFF PASS tte: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the record check among them.
 
 Release 1.2 (tag `v1.2`, run clean5 with the flow of commit `7ecb8f2`, sign-off runs signoff15 and signoff16 with the release bars) is signed off too, with one target missed: its SRAM clocks lead the register mean by 1.0 to 1.6 ns, so the core clock skew over every leaf sink was 1.435 ns against 0.6 ns (`runs/clean5.rst`).
 
@@ -42,7 +42,7 @@ ECO 1, the earlier attempt to add the check field as a patch on release 1.1's ro
 | static IR drop | 3% per rail | 0.15% (1.8 mV) at 83.5 mW | signoff17 |
 | die area, frozen outline | 3,395,000 to 3,396,000 um2 | 3,395,461 um2 | signoff17 |
 | utilization after scan replacement, core less keep-out | 53% at the start | 52.7% | clean6, `own-utilization` |
-| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules not run on release 1.3 (they passed on release 1.2, `make drc-full` on clean5) | signoff17 |
+| DRC, LVS, routing, antennas | clean | pass; LVS matches; the kit's extra DRC rules pass too, with no marker | signoff17; `make drc-full` on clean6 (1,983 s) |
 | scan chains | 16, one domain each, shift through every chain | 7,288 scan flops, shift passes on the final netlist | clean6, `own-scan-final` |
 | throughput, workload run | 4 x 100 MSym/s | 400 MSym/s | signoff17 bench |
 | lane-clock and four-state simulations | pass | pass | clean6, `own-laneclock`, `own-fourstate` |
